@@ -1,0 +1,23 @@
+// Integrated clock gate model
+
+/* verilator lint_off DECLFILENAME */
+module ICGx1_ASAP7_75t_L (
+    input  wire CLK,
+    input  wire ENA,
+    input  wire SE,
+    output wire GCLK
+);
+
+    reg enable_latched;
+
+    // Latch the enable while the clock is low
+    always_latch begin
+        if (!CLK) begin
+            enable_latched = ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & enable_latched;
+
+endmodule
+/* verilator lint_on DECLFILENAME */
