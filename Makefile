@@ -1,0 +1,65 @@
+# Holm-TWE build
+
+BUILD := build
+THREADS := 4
+
+LANE_LIST := rtl/lane.f
+TOP_LIST := rtl/top.f
+LANE_SDC := constraints/twe_lane.sdc
+TOP_SDC := constraints/holm_twe.sdc
+
+.DEFAULT_GOAL := all
+.PHONY: all
+all: place-lane place-top
+
+include tools/tools.mk
+
+# Sign-off checks that need only the sources
+.PHONY: function-lane function-top
+function-lane:
+	signoff run signoff/twe_lane.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/twe_lane.function
+function-top:
+	signoff run signoff/holm_twe.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/holm_twe.function
+
+# Early sign-off: the lane on its placed layout, the top on its synthesized netlist
+.PHONY: early early-lane early-top
+early: early-lane early-top
+early-lane: place-lane
+	signoff run signoff/twe_lane.toml --early $(BUILD)/twe_lane/4_place.def -j $(THREADS)
+early-top: synth-top abstract-lane
+	signoff run signoff/holm_twe.toml --early $(TOP_SYNTH)/synth.v -j $(THREADS)
+
+# Floorplan and scan targets of the placed lane, and the check's own bad cases
+.PHONY: check-floorplan
+check-floorplan: place-lane
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_floorplan.py --level twe_lane --def $(BUILD)/twe_lane/4_place.def
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_floorplan.py --cases tests/cases/floorplan
+
+# Every level rebuilt and signed off, the lane first
+# Routing and the final views are not in the flow yet, so this run cannot pass.
+.PHONY: signoff
+signoff: place-lane abstract-lane place-top
+	signoff run signoff/twe_lane.toml -j $(THREADS)
+	signoff run signoff/holm_twe.toml -j $(THREADS)
+
+# Continuous integration: every step runs, and the summary counts them
+CI_STEPS := tool-versions function-lane function-top place-lane equivalence-lane early-lane early-top check-floorplan
+.PHONY: ci
+ci:
+	@mkdir -p $(BUILD)
+	@rm -f $(BUILD)/ci.results
+	@for step in $(CI_STEPS); do \
+	   echo "ci: $$step"; \
+	   start=$$(date +%s); \
+	   if $(MAKE) --no-print-directory $$step; then result=passed; else result=failed; fi; \
+	   echo "ci: $$step $$result after $$(( $$(date +%s) - start )) s"; \
+	   echo "$$result $$step" >> $(BUILD)/ci.results; \
+	 done
+	@passed=$$(grep -c '^passed' $(BUILD)/ci.results); failed=$$(grep -c '^failed' $(BUILD)/ci.results); \
+	 grep '^failed' $(BUILD)/ci.results | sed 's/^/ci: /'; \
+	 echo "$$passed passed, $$failed failed"; \
+	 test $$failed -eq 0
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)/twe_lane $(BUILD)/holm_twe $(BUILD)/twe_lane_depth* $(BUILD)/bench $(BUILD)/signoff $(BUILD)/ci.results

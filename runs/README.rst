@@ -1,0 +1,39 @@
+Runs
+====
+
+This folder keeps one row for each run of the flow that you can refer to, and a
+short record of each run that decided something. A run is named by the commit
+it was made from. Slack is the worst setup slack at the slow corner in ps, from
+the synthesis estimate (ideal clocks, wires by fan-out, no buffer trees) or from
+placement parasitics. Area is the cell area in um2 and includes the SRAMs where
+a level has them at synthesis. A dash means that the stage did not measure the figure.
+
+Table of runs
+-------------
+
+=====================  ===================  ================  =========  =========  ======  ========  =====  ========  ======
+run                    id                   stage reached     WNS (ps)   TNS (ps)   hold    overflow  DRC    area      cells
+=====================  ===================  ================  =========  =========  ======  ========  =====  ========  ======
+lane depth 1           4ded243              synthesis         -9.0       -9.0       --      --        --     2,500.5   15,730
+lane depth 2           4ded243              synthesis         17.1       0          --      --        --     2,677.2   16,087
+lane depth 3           4ded243              synthesis         27.1       0          --      --        --     2,891.3   17,089
+top                    3429295              synthesis         -237.6     -10,939    --      --        --     14,693.4  22,665
+lane depth 2           4ded243              global placement  136.6      0          --      0.099     --     3,287     18,844
+top                    3429295              global placement  -428.6     -39,602    --      0.092     --     6,638     45,676
+=====================  ===================  ================  =========  =========  ======  ========  =====  ========  ======
+
+Hold is not timed before the clock tree is built, and nothing has been routed
+yet, so the hold and DRC columns are empty. The placed cell counts leave out
+the tap cells (1,082 in the lane, 5,295 in the top) and count each lane and
+SRAM of the top as one cell. The top's placed area is that of its own cells,
+without the lanes and SRAMs. The top's synthesis timed its paths to the lanes
+against guessed pin times, and its placement against the lane's placed timing
+view.
+
+Records
+-------
+
+* ``first_synthesis.rst``: the first synthesis of both levels, the lane's FIFO
+  depth and the areas that size the floorplan.
+* ``lane_port_budgets.rst``: the lane's port budgets, derived from the top
+  floorplan, and the early sign-off run that holds the lane to them.
