@@ -25,7 +25,7 @@ depth  cells   registers  area (um2)   slack (ps)  lane uniform read    top stre
 
 Depth 1 reads a uniform tile with an idle drain in 18 cycles, against 16, so it
 is out. Of depths 2 and 3, depth 3 lies nearest the plan's 28,000 cells, and it
-is the choice. The RTL default is still 2 and has to be raised to 3. Each
+is the choice, and the RTL default is now 3. Each
 step of depth adds one 512-bit word, that is 512 flops and 180 to 210 um2.
 
 Every depth lies far below the planned 28,000 cells. At depth 2 the lane holds

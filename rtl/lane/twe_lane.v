@@ -1,7 +1,7 @@
 // Tile writeback lane
 
 module twe_lane #(
-    parameter LANE_FIFO_DEPTH = 2
+    parameter LANE_FIFO_DEPTH = 3
 ) (
     input  wire         clk,
     input  wire         rst_n,
