@@ -1,0 +1,2 @@
+tb/twe_bench_pkg.sv
+tb/holm_twe_tb.sv
