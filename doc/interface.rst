@@ -88,7 +88,7 @@ port                            dir    width   use
 ``tb_data``                     in     4096    beats, lane k in bits 512k+511 : 512k
 ``tb_flush_valid``              in     1       flush command valid
 ``tb_flush_ready``              out    1       flush command ready
-``tb_flush_addr``               in     40      L2 byte address of the tile's block, bits 5:0 zero
+``tb_flush_addr``               in     40      L2 byte address of the tile's block, bits 5:0 ignored
 ``tb_done_valid``               out    1       one-cycle pulse per finished tile
 ``tb_done_rows``                out    8       rows written for that tile (36 to 132)
 ``tb_done_error``               out    1       a write response of that tile was an error
@@ -137,8 +137,10 @@ and ``tb_data`` until accepted. ``tb_ready[k]`` does not depend on
 
 * ``tb_ready[k]`` is low in the cycle after the edge that accepts beat 15 of a
   tile, so two tiles of one lane are at least one idle cycle apart.
-* With nothing stalled downstream, a lane accepts the 16 beats of a tile with
-  one color per pixel at 16 consecutive edges.
+* When the drain grants each color word within 6 edges of the edge at which
+  its ``out_push`` was sampled, a lane accepts the 16 beats of a tile with one
+  color per pixel at 16 consecutive edges. The top's drain grants within 6
+  edges when no other lane holds it.
 * The latency from the edge that accepts a beat to the first edge at which the
   lane's ``out_push`` (see the lane) is sampled high for the word that the
   beat's last color completes is at most 7 cycles. This holds in every FIFO and
@@ -281,8 +283,8 @@ its own domain.
   ``rst_n``: the tile buffer abandons partly sent tiles and queued commands and
   starts every lane again at beat 0 with new commands, and the fabric drops
   the bursts in flight. The ring node answers its own requests with error
-  (kind 3) while the ``clk`` domain is in reset, and for at least two
-  ``ring_clk`` cycles after, however short the reset.
+  (kind 3) while the ``clk`` domain is in reset, and for at least two and at
+  most 10 ``ring_clk`` cycles after, however short the reset.
 
 ``ring_rst_n`` alone:
   The ring node is cleared and ``ring_out_valid`` falls at once. A packet in
@@ -290,8 +292,10 @@ its own domain.
   The ``clk`` domain, its registers and tile traffic go on. A register access
   that the reset cut off is either done completely or not at all.
 
-After either reset ends, the next request is served normally, also one that
-starts in the first cycle after the release.
+A reset ends at the first edge of its own clock after the reset input rises.
+After that edge every port works normally: a beat, a command or a ring flit
+sampled at the second edge after the reset input rises is taken. A ring flit
+sampled at the first edge is lost.
 
 Twe lane ``twe_lane``
 ---------------------
