@@ -97,6 +97,60 @@ proc bits {name width {low 0}} {
     return $names
 }
 
+# Add to a group the logic that serves it alone
+# A combinational cell joins when every load of its output is already in the group, so a cell
+# shared with other logic stays free. Returns the number of cells added.
+proc add_own_logic {group} {
+    set members {}
+    foreach inst [$group getInsts] {
+        dict set members [$inst getName] 1
+    }
+    set front [$group getInsts]
+    set added 0
+    while {[llength $front] > 0} {
+        set next {}
+        foreach inst $front {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [[$iterm getMTerm] getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                foreach driver [$net getITerms] {
+                    set source [$driver getInst]
+                    set master [$source getMaster]
+                    if {[[$driver getMTerm] getIoType] ne "OUTPUT" || [$master isSequential] || [$master isBlock]
+                        || [dict exists $members [$source getName]] || [$source getGroup] ne "NULL"} {
+                        continue
+                    }
+                    set own 1
+                    foreach output [$source getITerms] {
+                        set output_net [$output getNet]
+                        if {[[$output getMTerm] getIoType] ne "OUTPUT" || $output_net eq "NULL"} {
+                            continue
+                        }
+                        if {[llength [$output_net getBTerms]] > 0} {
+                            set own 0
+                        }
+                        foreach load [$output_net getITerms] {
+                            if {[$load getInst] ne $source && ![dict exists $members [[$load getInst] getName]]} {
+                                set own 0
+                            }
+                        }
+                    }
+                    if {$own} {
+                        dict set members [$source getName] 1
+                        $group addInst $source
+                        lappend next $source
+                        incr added
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return $added
+}
+
 if {$level eq "twe_lane"} {
 
     # Size the lane at its utilization with scan flops and taps counted
@@ -326,9 +380,11 @@ if {$level eq "twe_lane"} {
     }
     puts "floorplan: [llength $ring_cells] ring node cells at the west end of the band"
 
-    # Hold each merge chain stage in the band under its lane
+    # Hold each merge chain stage in the band under its lane, with the lane's reset flop and the logic
+    # that serves the stage alone. Global placement keeps every cell outside a region's group out of
+    # its boxes, so a mux left out would be pushed over the lane and legalized into the north strip.
     foreach inst [$block getInsts] {
-        if {[regexp $chain_stage_pattern [$inst getName] -> index]} {
+        if {[regexp $chain_stage_pattern [$inst getName] -> index] || [regexp $lane_reset_pattern [$inst getName] -> index]} {
             lappend chain_stages($index) $inst
         }
     }
@@ -348,6 +404,8 @@ if {$level eq "twe_lane"} {
         foreach inst $chain_stages($index) {
             $group addInst $inst
         }
+        set added [add_own_logic $group]
+        puts "floorplan: [llength $chain_stages($index)] registers and $added cells of chain stage $index in the band"
     }
 
     # Put each north pin straight over the lane pin that it feeds

@@ -28,6 +28,20 @@ set density [set place_density_$level]
 set_opt_config -keep_port_buffers 1
 set_opt_config -default_max_fanout $max_fanout
 
+# Keep the north strip of the top free for the port buffers while the cells spread
+# Cells that spread from the band over a lane otherwise settle in the strip, far from their logic.
+set north_blockage ""
+if {$level eq "holm_twe"} {
+    set strip_bottom 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "twe_lane"} {
+            set strip_bottom [expr {max($strip_bottom, [[$inst getBBox] yMax])}]
+        }
+    }
+    set core [$block getCoreArea]
+    set north_blockage [odb::dbBlockage_create $block [$core xMin] $strip_bottom [$core xMax] [$core yMax]]
+}
+
 # Place once, only to order the scan chains by location
 global_placement -density $density
 source $flow_dir/scan_stitch.tcl
@@ -37,21 +51,15 @@ source $flow_dir/scan_stitch.tcl
 buffer_ports -inputs -outputs
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net scan_en -buffer_name scan_en_port -net_name scan_en_port
 
-# Place the stitched and buffered netlist for timing
-global_placement -timing_driven -density $density
-puts "place: global placement done after [expr {[clock seconds] - $start_time}] s"
-
 # Pull the top's north port buffers into the strip of rows above the lanes
-# Each buffer goes under its port, and so does the gate in front of an output buffer: tb_ready is
+# Each buffer goes under its port, and so does a gate that drives an output buffer alone: tb_ready is
 # the lane's ready gated by the top's reset, and only a gate beside the lane pin leaves the lane's
-# late ready its port budget. Legalization spreads them over the strip's rows.
+# late ready its port budget. They stay fixed while the other cells spread, so that timing-driven
+# placement puts no buffers between a gate and its port, and legalization later spreads them over
+# the strip's rows. The gates are kept from repair, which would rebuild them as new cells placed
+# between their inputs, far from the pin.
+set pulled {}
 if {$level eq "holm_twe"} {
-    set strip_bottom 0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq "twe_lane"} {
-            set strip_bottom [expr {max($strip_bottom, [[$inst getBBox] yMax])}]
-        }
-    }
     set strip_y [expr {($strip_bottom + [[$block getCoreArea] yMax]) / 2}]
     set die_top [[$block getDieArea] yMax]
     set north_buffers 0
@@ -68,20 +76,50 @@ if {$level eq "holm_twe"} {
                 continue
             }
             $inst setLocation $x $strip_y
+            lappend pulled $inst
             incr north_buffers
             if {[$bterm getIoType] ne "OUTPUT"} {
                 continue
             }
-            foreach input [[[$inst findITerm A] getNet] getITerms] {
+            set input_net [[$inst findITerm A] getNet]
+            if {[llength [$input_net getITerms]] != 2} {
+                continue
+            }
+            foreach input [$input_net getITerms] {
                 set gate [$input getInst]
-                if {[[$input getMTerm] getIoType] eq "OUTPUT" && ![[$gate getMaster] isBlock]} {
+                if {[[$input getMTerm] getIoType] eq "OUTPUT" && ![[$gate getMaster] isBlock] && ![[$gate getMaster] isSequential]} {
                     $gate setLocation $x $strip_y
+                    $gate setDoNotTouch 1
+                    lappend pulled $gate
                     incr north_gates
                 }
             }
         }
     }
+    foreach inst $pulled {
+        $inst setPlacementStatus FIRM
+    }
     puts "place: $north_buffers north port buffers and $north_gates gates pulled into the north strip"
+}
+
+# Place the stitched and buffered netlist for timing
+global_placement -timing_driven -density $density
+puts "place: global placement done after [expr {[clock seconds] - $start_time}] s"
+
+# Free the north strip, the pulled cells and the regions for repair and legalization
+# The legalizer keeps every cell that is not in a region's group out of the region's boxes, and the
+# buffers that repair adds belong to no group, so regions left in place would push them far away.
+if {$north_blockage ne ""} {
+    odb::dbBlockage_destroy $north_blockage
+}
+foreach inst $pulled {
+    $inst setPlacementStatus PLACED
+}
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
 }
 
 # Repair slew, load and setup

@@ -39,6 +39,7 @@ set max_fanout 24
 
 # Instances placed by name
 set chain_stage_pattern {^u_drain[./]u_chain(\d)[./]}
+set lane_reset_pattern {^lane_reset_n\[(\d)\]}
 set ring_node_pattern {^(u_ring_node|u_ring_regs|u_ring_reset_sync|u_clk_reset_to_ring)[./]}
 set ring_node_width 27.0
 

@@ -77,6 +77,8 @@ module twe_axi_writer (
     reg [33:0] burst_address;
     reg [7:0]  burst_rows;
     reg [4:0]  outstanding;
+    reg        skid_valid;
+    reg [48:0] skid_burst;
     reg        aw_valid;
     reg [33:0] aw_address;
     reg [3:0]  aw_length;
@@ -347,8 +349,7 @@ module twe_axi_writer (
     wire [4:0]  burst_length = to_boundary ? boundary_rows[4:0] : capped_rows;
     wire        burst_tile_last = {3'd0, burst_length} == source_rows;
     wire        burst_ready = (splitting || tile_start) && outstanding != 5'd16;
-    wire        aw_load = !aw_valid || axi_awready;
-    wire        burst_issue = aw_load && burst_ready;
+    wire        burst_issue = burst_ready && !skid_valid;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -377,22 +378,32 @@ module twe_axi_writer (
         end
     end
 
-    // Load the AW register
+    // Load the AW register, or the skid register while AW is held
+    // The splitter issues on registered state alone, and axi_awready only chooses between holding the
+    // AW register and loading the burst prepared for it, the one in the skid register first.
+    wire [48:0] new_burst = {awqos, awprot, awcache, burst_length[3:0] - 4'd1, source_address};
+    wire [48:0] aw_next = skid_valid ? skid_burst : new_burst;
+    wire        aw_load = !aw_valid || axi_awready;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             aw_valid <= 1'b0;
-        end else if (aw_load) begin
-            aw_valid <= burst_ready;
+            skid_valid <= 1'b0;
+        end else begin
+            aw_valid <= aw_load ? skid_valid || burst_issue : aw_valid;
+            skid_valid <= aw_load ? 1'b0 : skid_valid || burst_issue;
         end
     end
 
     always @(posedge clk) begin
         if (burst_issue) begin
-            aw_address <= source_address;
-            aw_length <= burst_length[3:0] - 4'd1;
-            aw_cache <= awcache;
-            aw_prot <= awprot;
-            aw_qos <= awqos;
+            skid_burst <= new_burst;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (aw_load) begin
+            {aw_qos, aw_prot, aw_cache, aw_length, aw_address} <= aw_next;
         end
     end
 

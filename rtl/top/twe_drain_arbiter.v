@@ -25,6 +25,12 @@ module twe_drain_arbiter #(
     output reg  [39:0] lane_rows
 );
 
+    // Lanes whose credit is granted in the cycle it arrives
+    // Lanes 3 and 4 stand next to the center, and their grants pass the most stages to match the
+    // chain, so only their round trip needs the shortcut. The far lanes' credit registers are too far
+    // from the arbiter for it.
+    localparam [7:0] ARRIVING_CREDIT = 8'b0001_1000;
+
     // Per-lane credit state
     reg  [23:0] credit;
     reg  [39:0] granted;
@@ -125,6 +131,7 @@ module twe_drain_arbiter #(
     generate
         for (k = 0; k < 8; k = k + 1) begin : g_lane
             wire [2:0] lane_credit;
+            wire       has_credit;
             wire [4:0] lane_granted;
             wire       region_free;
             wire       left_ok;
@@ -135,7 +142,8 @@ module twe_drain_arbiter #(
             assign color_done[k] = mask_held[k] && lane_granted == lane_rows[5*k+4:5*k];
             assign region_free = started[k] || !(lane_bank[k] ? busy_b[k+1] : busy_a[k+1]);
             assign left_ok = lane_bank[k] ? left_ok_b : left_ok_a;
-            assign request[k] = lane_credit != 3'd0 && !color_done[k] && region_free && left_ok;
+            assign has_credit = lane_credit != 3'd0 || (ARRIVING_CREDIT[k] && push[k]);
+            assign request[k] = has_credit && !color_done[k] && region_free && left_ok;
 
             // Place the lane's next word
             assign lane_row[8*k+7:8*k] = 8'd16 * k + 8'd4 + {3'd0, lane_granted};

@@ -25,13 +25,12 @@ module twe_drain_chain #(
 
     reg  [GRANT_STAGES-1:0] grant_pipe;
     reg  [GRANT_STAGES-1:0] grant_mask_pipe;
-    reg                     word_valid;
+    reg  [7:0]              take;
 
-    wire                    mask_word;
-    wire [255:0]            own_low;
-    wire [255:0]            own_high;
-    wire                    take_low;
-    wire                    take_high;
+    wire                    popped_word;
+    wire                    keep_low;
+    wire                    keep_high;
+    wire [511:0]            own;
 
     // Credits toward the center
     always @(posedge clk) begin
@@ -76,48 +75,54 @@ module twe_drain_chain #(
     assign lane_grant = grant_pipe[GRANT_STAGES-1];
     assign lane_grant_mask = grant_mask_pipe[GRANT_STAGES-1];
 
-    // Mark the cycle of a popped word. The lane's out_valid comes late in the cycle, so the select
-    // of the 512 chain bits uses this early copy and the lane's flag is only checked against it.
+    // Keep the partner's half of a header pair
+    assign popped_word = lane_grant || lane_grant_mask;
+    assign keep_low = MERGE != 0 && ODD != 0 && lane_grant_mask;
+    assign keep_high = MERGE != 0 && ODD == 0 && lane_grant_mask;
+
+    // Mark the cycle of a popped word in each 64-bit slice
+    // Every slice has its own copy of the select, so that no register drives more than 64 muxes across
+    // the lane. The lane's out_valid comes late in the cycle, so it is only checked against the copies.
     always @(posedge clk) begin
         if (!rst_n) begin
-            word_valid <= 1'b0;
+            take <= 8'd0;
         end else begin
-            word_valid <= lane_grant || lane_grant_mask;
+            take <= {{4{popped_word && !keep_high}}, {4{popped_word && !keep_low}}};
         end
     end
 
-    generate
-        if (ODD != 0 || MERGE != 0) begin : g_mask_word
-            reg popped_mask;
-
-            always @(posedge clk) begin
-                popped_mask <= lane_grant_mask;
-            end
-
-            assign mask_word = popped_mask;
-        end else begin : g_color_only
-            assign mask_word = 1'b0;
-        end
-    endgenerate
-
     always @(posedge clk) begin
         if (rst_n) begin
-            assert (lane_valid == word_valid);
+            assert (lane_valid == (take[0] || take[4]));
         end
     end
 
     // Move an odd lane's mask to the upper half
-    assign own_low = lane_data[255:0];
-    assign own_high = (ODD != 0 && mask_word) ? lane_data[255:0] : lane_data[511:256];
+    genvar slice;
+    assign own[255:0] = lane_data[255:0];
 
-    // Keep the partner's half of a header pair
-    assign take_low = word_valid && !(MERGE != 0 && ODD != 0 && mask_word);
-    assign take_high = word_valid && !(MERGE != 0 && ODD == 0 && mask_word);
+    generate
+        if (ODD != 0) begin : g_move
+            reg [7:4] move;
+
+            always @(posedge clk) begin
+                move <= {4{lane_grant_mask}};
+            end
+
+            for (slice = 4; slice < 8; slice = slice + 1) begin : g_slice
+                assign own[64*slice+63:64*slice] = move[slice] ? lane_data[64*slice-193:64*slice-256] : lane_data[64*slice+63:64*slice];
+            end
+        end else begin : g_stay
+            assign own[511:256] = lane_data[511:256];
+        end
+    endgenerate
 
     // Chain register
-    always @(posedge clk) begin
-        chain_out[255:0] <= take_low ? own_low : chain_in[255:0];
-        chain_out[511:256] <= take_high ? own_high : chain_in[511:256];
+    always @(posedge clk) begin : p_chain
+        integer index;
+        for (index = 0; index < 8; index = index + 1) begin
+            chain_out[64*index +: 64] <= take[index] ? own[64*index +: 64] : chain_in[64*index +: 64];
+        end
     end
 
 endmodule

@@ -27,6 +27,10 @@ module twe_ring_regs (
     localparam [31:0] ID_VALUE = 32'h54574501;
 
     reg        armed;
+    reg        taken;
+    reg        held_write;
+    reg [7:0]  held_address;
+    reg [31:0] held_data;
     reg [10:0] control;
     reg [31:0] read_value;
 
@@ -55,31 +59,48 @@ module twe_ring_regs (
         end
     end
 
-    // Serve a request once
+    // Take a request once, then serve it
     // After a reset of either side a request that is still high is left alone until it has been seen low.
     wire sides_running = ring_running && node_running && !reset_unseen;
-    wire serve = request_sync && sides_running && armed && !acknowledge;
+    wire take = request_sync && sides_running && armed && !taken;
+    wire serve = request_sync && sides_running && taken && !acknowledge;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             armed <= 1'b0;
+            taken <= 1'b0;
             acknowledge <= 1'b0;
         end else if (!sides_running) begin
             armed <= 1'b0;
+            taken <= 1'b0;
             acknowledge <= 1'b0;
         end else if (!request_sync) begin
             armed <= 1'b1;
+            taken <= 1'b0;
             acknowledge <= 1'b0;
+        end else if (take) begin
+            taken <= 1'b1;
         end else if (serve) begin
             acknowledge <= 1'b1;
         end
     end
 
+    // Capture the request word
+    // The node holds the word from before the request rises, so it crosses flop to flop here and only
+    // the captured copy is decoded.
+    always @(posedge clk) begin
+        if (take) begin
+            held_write <= request_write;
+            held_address <= request_address;
+            held_data <= request_data;
+        end
+    end
+
     // Select the register
-    wire address_valid = request_address[7:3] == 5'd0;
+    wire address_valid = held_address[7:3] == 5'd0;
 
     always @(*) begin
-        case (request_address[2:0])
+        case (held_address[2:0])
             3'd0: read_value = ID_VALUE;
             3'd1: read_value = {20'd0, control[10:7], 1'b0, control[6:0]};
             3'd2: read_value = {30'd0, write_error, busy};
@@ -95,8 +116,8 @@ module twe_ring_regs (
     always @(posedge clk) begin
         if (serve) begin
             answer_error <= !address_valid;
-            if (request_write) begin
-                answer_data <= request_data;
+            if (held_write) begin
+                answer_data <= held_data;
             end else if (address_valid) begin
                 answer_data <= read_value;
             end else begin
@@ -106,13 +127,13 @@ module twe_ring_regs (
     end
 
     // Write CONTROL
-    wire write_control = serve && request_write && request_address == 8'h01;
+    wire write_control = serve && held_write && held_address == 8'h01;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             control <= 11'h003;
         end else if (write_control) begin
-            control <= {request_data[11:8], request_data[6:0]};
+            control <= {held_data[11:8], held_data[6:0]};
         end
     end
 
@@ -121,6 +142,6 @@ module twe_ring_regs (
     assign awqos = control[10:7];
 
     // Clear the write error
-    assign clear_error = serve && request_write && request_address == 8'h02 && request_data[1];
+    assign clear_error = serve && held_write && held_address == 8'h02 && held_data[1];
 
 endmodule
