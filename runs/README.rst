@@ -20,11 +20,14 @@ lane depth 3           4ded243              synthesis         27.1       0      
 top                    3429295              synthesis         -237.6     -10,939    --      --        --     14,693.4  22,665
 lane depth 2           4ded243              global placement  136.6      0          --      0.099     --     3,287     18,844
 top                    3429295              global placement  -428.6     -39,602    --      0.092     --     6,638     45,676
+lane depth 3           dd2d3d8              placement         141.3      0          --      --        --     3,568     19,338
+top                    dd2d3d8              placement         54.6       0          --      --        --     5,786     33,352
 =====================  ===================  ================  =========  =========  ======  ========  =====  ========  ======
 
 Hold is not timed before the clock tree is built, and nothing has been routed
 yet, so the hold and DRC columns are empty. The placed cell counts leave out
-the tap cells (1,082 in the lane, 5,295 in the top) and count each lane and
+the tap cells (1,082 in the depth 2 lane and 5,295 in the top on the first
+strip, 1,444 and 7,244 on the six-to-one strip) and count each lane and
 SRAM of the top as one cell. The top's placed area is that of its own cells,
 without the lanes and SRAMs. The top's synthesis timed its paths to the lanes
 against guessed pin times, and its placement against the lane's placed timing
@@ -35,5 +38,7 @@ Records
 
 * ``first_synthesis.rst``: the first synthesis of both levels, the lane's FIFO
   depth and the areas that size the floorplan.
+* ``top_placement.rst``: the runs that took the top's placement from -824 ps
+  to +55 ps on the six-to-one strip.
 * ``lane_port_budgets.rst``: the lane's port budgets, derived from the top
   floorplan, and the early sign-off run that holds the lane to them.
