@@ -63,3 +63,10 @@ ci:
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)/twe_lane $(BUILD)/holm_twe $(BUILD)/twe_lane_depth* $(BUILD)/bench $(BUILD)/signoff $(BUILD)/ci.results
+
+# Layout pictures for the documents, from the placed levels
+.PHONY: pictures
+pictures: place-lane place-top
+	@mkdir -p doc/images
+	convert $(BUILD)/twe_lane/4_place.png -resize 600x doc/images/twe_lane_placed.png
+	convert $(BUILD)/holm_twe/4_place.png -resize 1600x doc/images/holm_twe_placed.png
