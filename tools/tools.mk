@@ -90,7 +90,7 @@ define layout_recipe
 	@rm -f $(BUILD)/$(1)/$(2).done.*
 	@$(3) $(LAYPNR) -exit -threads $(THREADS) flow/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 \
 	 || { tail -30 $(BUILD)/$(1)/$(2).log; echo "layout $(2) of $(1) failed, see $(BUILD)/$(1)/$(2).log"; exit 1; }
-	@grep -E '^(check|scan|floorplan|pdn|place|FAIL)[:]' $(BUILD)/$(1)/$(2).log || true
+	@grep -E '^(check|scan|floorplan|pdn|place|cts|route|finish|FAIL)[:]' $(BUILD)/$(1)/$(2).log || true
 endef
 
 # Layout stage: target, level, script, stage before, environment, other inputs
@@ -106,6 +106,27 @@ endef
 $(eval $(call layout_stage,floorplan-lane,twe_lane,floorplan,synth-lane,$(LANE_ENV),$(LANE_SDC)))
 $(eval $(call layout_stage,pdn-lane,twe_lane,pdn,floorplan-lane,$(LANE_ENV),$(LANE_SDC)))
 $(eval $(call layout_stage,place-lane,twe_lane,place,pdn-lane,$(LANE_ENV),$(LANE_SDC)))
+$(eval $(call layout_stage,cts-lane,twe_lane,cts,place-lane,$(LANE_ENV),$(LANE_SDC)))
+$(eval $(call layout_stage,route-lane,twe_lane,route,cts-lane,$(LANE_ENV),$(LANE_SDC)))
+$(eval $(call layout_stage,final-lane,twe_lane,finish,route-lane,$(LANE_ENV),$(LANE_SDC)))
+
+# Views of the routed lane, one session a corner
+# They go to a folder of their own, since the top is still built with the placed lane's views.
+views-lane_KEY := $(call hash_text,$(LAYOUT_SETTINGS) $(final-lane_KEY))$(call hash_files,$(FLOW_FILES) $(LANE_SDC))
+$(BUILD)/twe_lane/views.done.$(views-lane_KEY): | final-lane
+	@rm -f $(BUILD)/twe_lane/views.done.*
+	@for corner in slow typical fast; do \
+	   echo "layout: $$corner views of the routed twe_lane"; \
+	   CORNER=$$corner $(LANE_ENV) $(LAYPNR) -exit -threads $(THREADS) flow/lane_views.tcl > $(BUILD)/twe_lane/views_$$corner.log 2>&1 \
+	   || { tail -20 $(BUILD)/twe_lane/views_$$corner.log; echo "views of twe_lane failed"; exit 1; }; \
+	   grep -E '^views[:]' $(BUILD)/twe_lane/views_$$corner.log; \
+	 done
+	@touch $@
+.PHONY: views-lane
+views-lane: $(BUILD)/twe_lane/views.done.$(views-lane_KEY)
+
+# The lane's sign-off reads its routed layout, so the lane is rebuilt to its GDS and views first
+signoff: final-lane views-lane
 
 # Lane abstract and timing views for the top, one session a corner
 LANE_LEF := $(BUILD)/twe_lane/twe_lane.lef
