@@ -1,9 +1,14 @@
 include = "signoff/twe_lane.limits.toml"
 design = "designs/twe_lane.json"
 
+# The build folder, which a run on another build names with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/twe_lane/synth/synth.v"
-def = "build/twe_lane/4_place.def"
+synth = "$build/twe_lane/synth/synth.v"
+def = "$build/twe_lane/final.def"
+gds = "$build/twe_lane/final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
