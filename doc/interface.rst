@@ -283,8 +283,14 @@ its own domain.
   ``rst_n``: the tile buffer abandons partly sent tiles and queued commands and
   starts every lane again at beat 0 with new commands, and the fabric drops
   the bursts in flight. The ring node answers its own requests with error
-  (kind 3) while the ``clk`` domain is in reset, and for at least two and at
-  most 10 ``ring_clk`` cycles after, however short the reset.
+  (kind 3) while the ``clk`` domain is in reset and for two ``ring_clk``
+  cycles after, however short the reset. Number the ``ring_clk`` edges from
+  the first one after ``rst_n`` rises, which is edge 1. A request whose header
+  is sampled after ``rst_n`` falls and no later than edge 1 is answered with
+  error, and its last flit is sampled at edge 3 at the latest. A request whose
+  header is sampled at edge 2 or later is served. When ``rst_n`` rises within
+  the setup and hold window of a ``ring_clk`` edge, that edge may or may not
+  count as edge 1. A write that is answered with error changes no register.
 
 ``ring_rst_n`` alone:
   The ring node is cleared and ``ring_out_valid`` falls at once. A packet in
@@ -304,24 +310,24 @@ Ports
 ~~~~~
 
 =====================  =====  =====  ========================================================
-port                    dir    width  use
+port                   dir    width  use
 =====================  =====  =====  ========================================================
-``clk``                 in     1      functional clock
-``rst_n``               in     1      synchronous reset, active low, from the top
-``tb_valid``            in     1      beat valid
-``tb_ready``            out    1      beat ready, straight from a register
-``tb_data``             in     512    beat
-``out_push``            out    1      one pulse per color word written to the lane's store
-``out_push_mask``       out    1      pulse when the mask word of a tile is ready
-``out_push_rows``       out    5      color words of that tile (s_k, 4 to 16), with
-                                      ``out_push_mask``
-``out_grant``           in     1      pop one color word
-``out_grant_mask``      in     1      pop the mask word
-``out_valid``           out    1      popped word valid
-``out_data``            out    512    popped word
-``scan_en``             in     1      scan shift enable
-``scan_in``             in     5      chain inputs
-``scan_out``            out    5      chain outputs, 0 until the chains are stitched
+``clk``                in     1      functional clock
+``rst_n``              in     1      synchronous reset, active low, from the top
+``tb_valid``           in     1      beat valid
+``tb_ready``           out    1      beat ready, straight from a register
+``tb_data``            in     512    beat
+``out_push``           out    1      one pulse per color word written to the lane's store
+``out_push_mask``      out    1      pulse when the mask word of a tile is ready
+``out_push_rows``      out    5      color words of that tile (s_k, 4 to 16), with
+                                     ``out_push_mask``
+``out_grant``          in     1      pop one color word
+``out_grant_mask``     in     1      pop the mask word
+``out_valid``          out    1      popped word valid
+``out_data``           out    512    popped word
+``scan_en``            in     1      scan shift enable
+``scan_in``            in     5      chain inputs
+``scan_out``           out    5      chain outputs, 0 until the chains are stitched
 =====================  =====  =====  ========================================================
 
 Lane output protocol

@@ -117,10 +117,17 @@ review that a run covers.
      - what it checks
      - findings
    * - ``test=uniform_stream``
-     - 14 tiles with one color per pixel, AXI never back-pressured, commands
-       queued early. Prints ``FIGURE uniform_tile_cycles``, the mean interval
-       between the last W beats of tiles 3 to 12, and fails above 36.
-     - R1, R3, S1
+     - First a tile with one color per pixel that the lanes send one at a
+       time, 40 cycles apart, while the other lanes wait, so that the drain is
+       otherwise idle. Each lane must accept its 16 beats at 16 consecutive
+       edges. Prints ``FIGURE top_lane_read_cycles``, the longest read, and
+       fails above 16. Then 8 random tiles with ``axi_wready`` toggled every
+       cycle, and then high and low in runs of 1 to 3 cycles. Last, 14 tiles
+       with one color per pixel, AXI never back-pressured, commands queued
+       early. Prints ``FIGURE uniform_tile_cycles``, the mean interval between
+       the last W beats of tiles 3 to 12, and fails above 36, so the AXI writer
+       must be back at full rate after back-pressure and idle time.
+     - R1, R3, S1, S2
    * - ``test=distinct_stream``
      - 10 all-distinct tiles in the same way. Prints ``FIGURE
        distinct_tile_cycles`` over tiles 2 to 8 and fails above 132.
@@ -152,18 +159,24 @@ review that a run covers.
        valids must fall at once and stay low, a ring read during the reset is
        answered with an error, the tile buffer and the L2 model reset with
        ``rst_n``. A beat on every lane and a command are offered in the first
-       cycle after the release, and the following tiles are compared. A
-       second reset hits while an AW waits for ``axi_awready`` and the lanes
-       are stalled in mid tile. Counters and CONTROL must be back at their
-       reset values.
+       cycle after the release, and the following tiles are compared. A ring
+       read in the first ``ring_clk`` cycle after the release must be answered
+       OK. A second reset hits while an AW waits for ``axi_awready`` and the
+       lanes are stalled in mid tile. Counters and CONTROL must be back at
+       their reset values.
      - R5, R6, R7, R8, S4
    * - ``test=reset_ring``
      - ``ring_rst_n`` alone while tiles stream: during a write whose answer is
        due, between the flits of a request, while a packet passes and while an
        answer leaves. ``ring_out_valid`` must fall at once, the cut write must
        be done completely or not at all, and a request in the first
-       ``ring_clk`` cycle after each release must be answered OK. All tiles are
-       compared and counted.
+       ``ring_clk`` cycle after each release must be answered OK. Then 16
+       writes of CONTROL, each cut by a ring reset at its own offset from the
+       edge at which the node takes the write off the ring, from 2.5 ns before
+       it to 90 ns after it. The offsets step through the handshake with the
+       ``clk`` domain and the answer's way out. After each reset CONTROL must
+       read the old or the new value, the new one if the write was answered,
+       and the same value twice. All tiles are compared and counted.
      - R8
    * - ``test=ring``
      - Register map after reset, writes to read-only registers, CONTROL with
@@ -175,8 +188,15 @@ review that a run covers.
    * - ``test=short_reset``
      - Ten ``rst_n`` pulses of 1.3 ns to 8.8 ns, each while a ring read is
        handled at a different point. Each read must be answered, with an error
-       or with a valid CONTROL value. A read also starts in the first
-       ``ring_clk`` cycle after a pulse. Tiles are compared afterwards.
+       or with a valid CONTROL value. A read in the first ``ring_clk`` cycle
+       after a pulse must be answered OK. Then the error window of Resets is
+       checked edge by edge. Pulses of 1.7 ns and 23 ns end 0.4, 2.9, 5.3, 7.8
+       and 9.6 ns after a ``ring_clk`` edge, and a write of CONTROL has its
+       header sampled at each edge from 3 before to 4 after the first edge
+       after the release. Each write must be answered as Resets states, and
+       CONTROL must then hold its reset value after an error and the written
+       value after an OK for a header at edge 2 or later. Tiles are compared
+       afterwards.
      - R5, R8, S3
    * - ``test=vectors``
      - Checks the testbench's own model against ``tests/cases`` tile by tile
@@ -219,10 +239,13 @@ run checks:
        edges) change every 64 cycles. Prints ``FIGURE lane_max_latency``.
      - R2
    * - ``test=uniform_read``
-     - 6 tiles with one color per pixel, valid always high, an idle drain with
-       a round trip of 6 edges, as Holm-TWE specification asks in Store depth. Every
-       tile must be accepted at 16 consecutive edges. Prints ``FIGURE
-       lane_uniform_read_cycles``, the longest read.
+     - Tiles with one color per pixel and valid always high: 6 with an idle
+       drain with a round trip of 6 edges, as Holm-TWE specification asks in
+       Store depth, 3 at each round trip from 1 to 5 edges, and 24 with a
+       drain that grants each word and mask word 1 to 6 edges after its
+       credit, the delay drawn for each. Every tile must be accepted at 16
+       consecutive edges. Prints ``FIGURE lane_uniform_read_cycles``, the
+       longest read.
      - R1, S2
    * - ``test=full_store``
      - Four rounds in which the drain stalls for 300 cycles as a tile comes to
@@ -230,7 +253,7 @@ run checks:
        mixed and uniform. The lane must stop accepting, lose nothing and keep
        the latency. Prints ``FIGURE lane_max_latency``.
      - R2
-   * - ``test=random +seed=1``
+   * - ``test=random +seed=1``, ``+seed=2``
      - 60 random tiles, random valid gaps and pauses, random grant rates,
        round trips and mask grant times.
      - R4
@@ -344,13 +367,14 @@ reading given here.
   sampled at the second ``ring_clk`` edge after the release, and the
   tile-buffer models offer a beat and a command to be sampled at the second
   ``clk`` edge after ``rst_n`` rises.
-* After ``rst_n``, the node may answer with an error for an unstated time.
-  A request in the first ``ring_clk`` cycle after the release must get an
-  answer of either kind, and a request 10 ``ring_clk`` cycles or more after
-  the release must be answered OK.
-* During a ``clk`` reset of any length, a ring request in progress gets an
+* A ring request whose header is sampled before ``rst_n`` falls gets an
   answer of either kind within the 12 cycles, and a read answered OK holds
   CONTROL's value before or after the reset.
+* A write answered with error changes no register.
+* A ring reset may cut a write of CONTROL at any step, and whether the write
+  is then done depends on where the two clocks stand. So the testbench
+  accepts the old or the new value, and only the new one if the write was
+  answered.
 * A CONTROL write applies to every AW that first goes valid more than 4
   ``clk`` cycles after the answer's header left the node. Until then an AW may
   carry the old or the new value.
@@ -362,13 +386,17 @@ reading given here.
   when an earlier color of that beat completes the word.
 * The lane's store holds at most 5 words (``LANE_FIFO_DEPTH`` of 3 and two
   output registers), so more than 5 words pushed and not popped fail.
+* The 16-cycle read of a lane is checked with each mask word granted 1 to 6
+  edges after ``out_push_mask``, or one edge later when a color word takes
+  that edge. The interface sets the round trip for color words only, and a
+  late mask grant holds the next tile's beat 15.
 
 Results
 -------
 
 These results come from the RTL with ``LANE_FIFO_DEPTH`` 3. Every run was built
 by Verilator and also run in the four-state simulator, with the same results.
-In Verilator the 11 top runs take 0.8 s together and the 6 lane runs 0.1 s,
+In Verilator the 11 top runs take 1.2 s together and the 7 lane runs 0.1 s,
 after a build of about 1 minute for the top and 10 s for the lane.
 
 .. list-table::
@@ -380,13 +408,14 @@ after a build of about 1 minute for the top and 10 s for the lane.
      - figure
    * - top ``test=uniform_stream``
      - pass
-     - ``uniform_tile_cycles`` 36
+     - ``top_lane_read_cycles`` 16 (16 for every lane), ``uniform_tile_cycles``
+       36
    * - top ``test=distinct_stream``
      - pass
      - ``distinct_tile_cycles`` 132
    * - top ``test=random +seed=1``
      - pass
-     - 40 tiles, 232 bursts, 16 bursts outstanding at most
+     - 40 tiles, 232 bursts, 14 bursts outstanding at most
    * - top ``test=random +seed=2``
      - pass
      - 40 tiles, 228 bursts, 16 bursts outstanding at most
@@ -395,19 +424,21 @@ after a build of about 1 minute for the top and 10 s for the lane.
      -
    * - top ``test=power_virus``
      - pass
-     - ``power_virus_tile_cycles`` 36, window 258 ns to 582 ns
+     - ``power_virus_tile_cycles`` 36, window 261 ns to 585 ns
    * - top ``test=reset_clk``
      - pass
      -
    * - top ``test=reset_ring``
      - pass
-     -
+     - writes cut 1.7 ns or more after the node takes them are done, earlier
+       ones are not
    * - top ``test=ring``
      - pass
      -
    * - top ``test=short_reset``
      - pass
-     -
+     - error for headers up to edge 1 and OK from edge 2, at every phase and
+       both widths
    * - top ``test=vectors``
      - pass
      -
@@ -420,7 +451,7 @@ after a build of about 1 minute for the top and 10 s for the lane.
    * - lane ``test=full_store``
      - pass
      - ``lane_max_latency`` 6
-   * - lane ``test=random +seed=1``
+   * - lane ``test=random +seed=1``, ``+seed=2``
      - pass
      - 5 words held in the store at most
    * - lane ``test=reset``
@@ -454,6 +485,23 @@ and unknown values. A corrupted and a missing ``tests/cases`` made
 ``test=vectors`` fail, and a wrong mask or burst rule made the model's
 self-test fail.
 
+The checks of the reset window, the lane read at the top, the rate after W
+back-pressure and the cut writes were seen to fail too. The lane read took 17
+cycles for lanes 3 and 4 on the RTL in which the drain's arbiter took their
+credit a cycle late. A copy of the design with one more flop in the node's
+view of the ``clk`` reset answered a write with its header at edge 2 with
+error. Mutants of the sign-off that end the node's view of the ``clk`` reset
+an edge early, or let the ``clk`` side serve a request before the node has
+seen the reset, failed ``test=short_reset`` with an OK answer at edge 1 and
+with a write answered with error that had changed CONTROL. A mutant that keeps
+the AXI writer's count of rows in flight 2 too high once W has drained made
+the uniform stream after back-pressure take 110 cycles a tile. A fault layer
+in a copy of the testbench that changed the first or the second CONTROL read
+after a cut write made ``test=reset_ring`` fail. In the lane testbench, two
+mutants of the reservation that lower ``tb_ready`` too early failed
+``test=uniform_read`` at round trips of 2 and 5 edges and with drawn round
+trips as well as at 6 edges.
+
 Not covered
 -----------
 
@@ -464,3 +512,23 @@ Not covered
   queued, only that it takes four before any beat.
 * The ring master's rule of one request in flight binds the chip's master,
   and the testbench only checks that its own peer keeps it.
+* Some mutants of the sign-off change no port, so no run can catch them:
+
+  * A clock gate held open during reset in front of a data register without
+    reset, such as the lane's input data register or a FIFO entry. The
+    register only loads more often, and its content is never used before a
+    beat or a push writes it.
+  * The write enable of a staging SRAM stuck high. The SRAM then writes the
+    write bus into each row that the AXI writer reads, after the read. Every
+    row of a bank is written again for the next tile before it is read again.
+  * The ``clk`` side's view of ``ring_rst_n`` stuck high. The ``clk`` side
+    then also serves a write that a ring reset cuts less than two ``clk``
+    cycles after the node has raised it, which it otherwise drops. The
+    interface allows both, since a cut access is done completely or not at
+    all.
+
+* A lane mutant that lowers ``tb_ready`` when a word is popped in the cycle in
+  which the input beat completes a word, and the store would then be exactly
+  full, is not caught. The store still never overflows, and the interface
+  promises the lane's rate only with a drain that grants within 6 edges,
+  under which the store holds at most 2 words.

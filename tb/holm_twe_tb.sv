@@ -28,6 +28,9 @@ module holm_twe_tb;
   localparam int RING_WRITE = 1;
   localparam int RING_OK = 2;
   localparam int RING_ERROR = 3;
+  localparam int WREADY_RANDOM = 0;
+  localparam int WREADY_TOGGLE = 1;
+  localparam int WREADY_BURSTS = 2;
 
   // Run settings
   string test_name = "random";
@@ -43,6 +46,7 @@ module holm_twe_tb;
   logic rst_n = 1'b1;
   logic ring_rst_n = 1'b1;
   realtime clk_rise_time = 0.0;
+  realtime ring_rise_time = 0.0;
   int cycle = 0;
   int ring_cycle = 0;
   bit checks_on = 1'b0;
@@ -165,6 +169,9 @@ module holm_twe_tb;
   bit lane_accepted [LANES];
   bit lane_after_last [LANES];
   int lane_pause [LANES];
+  bit [7:0] lane_hold = '0;
+  int lane_first_accept [LANES];
+  int lane_last_accept [LANES];
   int tiles_released = 0;
   int valid_percent = 100;
   int pause_percent = 0;
@@ -193,6 +200,8 @@ module holm_twe_tb;
   int last_due = 0;
   int awready_percent = 100;
   int wready_percent = 100;
+  int wready_pattern = WREADY_RANDOM;
+  int wready_left = 0;
   bit axi_phases = 1'b0;
   int b_delay_low = 1;
   int b_delay_high = 2;
@@ -416,7 +425,9 @@ module holm_twe_tb;
       lane_after_last[k] = 1'b0;
       if (rst_n === 1'b1 && tb_valid[k] && tb_ready[k] === 1'b1) begin
         lane_accepted[k] = 1'b1;
+        if (lane_beat[k] == 0) lane_first_accept[k] = cycle;
         if (lane_beat[k] == BEATS - 1) begin
+          lane_last_accept[k] = cycle;
           slot = lane_tile[k] % SLOTS;
           lane_after_last[k] = 1'b1;
           lane_beat[k] = 0;
@@ -635,7 +646,7 @@ module holm_twe_tb;
         tb_valid[k] = 1'b0;
         if (lane_pause[k] > 0) begin
           lane_pause[k]--;
-        end else if (lane_tile[k] < tiles_released && lane_tile[k] < tiles_created && chance(valid_percent)) begin
+        end else if (!lane_hold[k] && lane_tile[k] < tiles_released && lane_tile[k] < tiles_created && chance(valid_percent)) begin
           slot = lane_tile[k] % SLOTS;
           tb_valid[k] = 1'b1;
           tb_data[512 * k +: 512] = tile_beats[slot][k][lane_beat[k]];
@@ -680,7 +691,17 @@ module holm_twe_tb;
       endcase
     end
     axi_awready = chance(awready_percent);
-    axi_wready = chance(wready_percent);
+    case (wready_pattern)
+      WREADY_TOGGLE: axi_wready = !axi_wready;
+      WREADY_BURSTS: begin
+        if (wready_left == 0) begin
+          axi_wready = !axi_wready;
+          wready_left = random_range(1, 3);
+        end
+        wready_left--;
+      end
+      default: axi_wready = chance(wready_percent);
+    endcase
 
     // Write responses in order
     if (axi_bvalid && b_accepted) axi_bvalid = 1'b0;
@@ -941,6 +962,7 @@ module holm_twe_tb;
   task automatic run_ring_clk();
     #(ring_phase_ns);
     forever begin
+      ring_rise_time = $realtime;
       ring_clk = 1'b1;
       #(ring_half_ns);
       ring_clk = 1'b0;
@@ -981,6 +1003,7 @@ module holm_twe_tb;
     axi_phases = 1'b0;
     awready_percent = 100;
     wready_percent = 100;
+    wready_pattern = WREADY_RANDOM;
     b_delay_low = 1;
     b_delay_high = 2;
     b_long_percent = 0;
@@ -1035,6 +1058,71 @@ module holm_twe_tb;
     mean = mean_interval(first + skip, first + count - 2);
     $display("FIGURE %s %s", figure, number_text(mean));
     if (mean > real'(goal)) fail($sformatf("%s is %0.2f cycles a tile, at most %0d allowed", figure, mean, goal));
+  endtask
+
+  task automatic lane_read();
+    int first;
+    int span;
+    int worst;
+    int start;
+    string line;
+    quiet_axi();
+    valid_percent = 100;
+    worst = 0;
+    line = "lane read cycles:";
+    lane_hold = '1;
+    first = tiles_created;
+    add_tiles(KIND_UNIFORM, 1, LAYOUT_STREAM);
+    release_tiles(tiles_created);
+
+    // Let one lane at a time send its beats into an idle drain
+    for (int k = 0; k < LANES; k++) begin
+      wait_cycles(40);
+      lane_hold = ~(8'd1 << k);
+      start = cycle;
+      while (lane_tile[k] == first && cycle - start < 200) @(sampled);
+      lane_hold = '1;
+      if (lane_tile[k] == first) begin
+        fail($sformatf("lane %0d alone: tile not read after 200 cycles, at beat %0d", k, lane_beat[k]));
+        span = cycle - start;
+      end else begin
+        span = lane_last_accept[k] - lane_first_accept[k] + 1;
+      end
+      line = {line, $sformatf(" %0d", span)};
+      if (span > worst) worst = span;
+      if (span > BEATS) fail($sformatf("lane %0d alone: tile with one color per pixel read in %0d cycles, at most 16 allowed", k, span));
+    end
+    lane_hold = '0;
+    note(line);
+    $display("FIGURE top_lane_read_cycles %0d", worst);
+    wait_done(tiles_created, 2000, "lane read");
+  endtask
+
+  task automatic w_pressure();
+    quiet_axi();
+    valid_percent = 100;
+    b_delay_low = 0;
+    b_delay_high = 12;
+
+    // Toggle axi_wready every cycle
+    wready_pattern = WREADY_TOGGLE;
+    add_tiles(KIND_RANDOM, 4, LAYOUT_RANDOM);
+    release_tiles(tiles_created);
+    wait_done(tiles_created, 4000, "axi_wready toggled every cycle");
+
+    // Hold axi_wready high and low for 1 to 3 cycles
+    wready_pattern = WREADY_BURSTS;
+    wready_left = 0;
+    add_tiles(KIND_RANDOM, 4, LAYOUT_RANDOM);
+    release_tiles(tiles_created);
+    wait_done(tiles_created, 4000, "axi_wready in runs of 1 to 3 cycles");
+    quiet_axi();
+  endtask
+
+  task automatic test_uniform_stream();
+    lane_read();
+    w_pressure();
+    test_stream(KIND_UNIFORM, 14, 3, "uniform_tile_cycles", 36);
   endtask
 
   task automatic test_power_virus();
@@ -1335,7 +1423,7 @@ module holm_twe_tb;
       begin
         wait_ring_cycles(1);
         read_register(REG_ID, value, kind);
-        if (kind != RING_OK && kind != RING_ERROR) fail("ring access after rst_n release got no answer");
+        if (kind != RING_OK) fail($sformatf("ID read with its header at the second ring_clk edge after rst_n rose answered with kind %0d, expected OK", kind));
       end
       wait_done(tiles_created, 10000, "reset_clk, tiles after the first reset");
     join
@@ -1379,6 +1467,61 @@ module holm_twe_tb;
     wait_ring_cycles(1);
   endtask
 
+  // Cut a write by a ring reset at an offset from the edge at which the node takes it, a negative one before it
+  task automatic cut_write(input real offset, input bit [31:0] old_value, input bit [31:0] new_value, output bit done);
+    bit [31:0] value;
+    bit [31:0] again;
+    int kind;
+    int write_kind;
+    write_control(old_value);
+    control_other = new_value;
+    control_other_ok = 1'b1;
+    control_other_until = 1 << 30;
+    fork
+      ring_access(RING_WRITE, 0, REG_CONTROL, new_value, write_kind, value);
+      begin
+        wait (ring_busy);
+        while (ring_last_cycle > ring_cycle) @(ring_sampled);
+        if (offset >= 0.0) @(ring_sampled);
+        #(offset < 0.0 ? 2.0 * ring_half_ns + offset : offset);
+        ring_rst_n = 1'b0;
+        wait_ring_cycles(2);
+        #(3.3);
+        ring_rst_n = 1'b1;
+        wait_ring_cycles(1);
+      end
+    join
+
+    // The write is done completely or not at all, and read back the same twice
+    read_register(REG_CONTROL, value, kind);
+    done = value === new_value;
+    if (kind != RING_OK) fail($sformatf("read in the first ring_clk cycle after ring_rst_n answered with kind %0d", kind));
+    else if (value !== old_value && value !== new_value)
+      fail($sformatf("CONTROL reads %h after a write of %h over %h cut %0.1f ns after the request", value, new_value, old_value, offset));
+    else if (write_kind == RING_OK && value !== new_value)
+      fail($sformatf("write of %h answered OK before the ring reset, CONTROL reads %h", new_value, value));
+    if (kind == RING_OK) begin
+      read_register(REG_CONTROL, again, kind);
+      if (kind != RING_OK || again !== value) fail($sformatf("second CONTROL read gave kind %0d value %h after %h", kind, again, value));
+      control_now = value;
+      control_other = value === old_value ? new_value : old_value;
+      control_other_until = cycle + 4;
+    end
+  endtask
+
+  task automatic cut_writes();
+    real offsets [16];
+    bit done;
+    string line;
+    offsets = '{-2.5, 0.2, 0.7, 1.2, 1.7, 2.2, 2.7, 3.2, 3.7, 4.2, 4.7, 6.1, 12.4, 21.0, 33.0, 90.0};
+    line = "writes cut -2.5 to 90.0 ns after the edge at which the node took them:";
+    for (int i = 0; i < 16; i++) begin
+      cut_write(offsets[i], i % 2 == 0 ? 32'h0000_0A5C : 32'h0000_0B63, i % 2 == 0 ? 32'h0000_0B63 : 32'h0000_0A5C, done);
+      line = {line, done ? " done" : " not"};
+    end
+    note(line);
+  endtask
+
   task automatic test_reset_ring();
     bit [31:0] value;
     int kind;
@@ -1414,6 +1557,9 @@ module holm_twe_tb;
       control_other = value == 32'h0000_0A5C ? 32'h0000_0B63 : 32'h0000_0A5C;
       control_other_until = cycle + 4;
     end
+
+    // Cut a write at each step of the handshake with the clk domain
+    cut_writes();
 
     // Cut a request between its flits
     fork
@@ -1459,6 +1605,80 @@ module holm_twe_tb;
     expect_counters(1'b0);
   endtask
 
+  // Send a write with its header at ring_clk edge E(header_edge), E(1) being the first edge after rst_n rises
+  task automatic reset_window_case(input int header_edge, input real phase, input real width, output int kind);
+    bit [31:0] value;
+    int read_kind;
+    realtime start;
+    realtime fall_time;
+    realtime header_time;
+    real ring_period;
+    int start_cycle;
+    bit after_fall;
+    write_control(32'h0000_0A5C);
+    wait_ring_cycles(2);
+    ring_period = 2.0 * ring_half_ns;
+    @(ring_sampled);
+    start = ring_rise_time;
+    start_cycle = ring_cycle;
+    fall_time = start + 4.0 * ring_period + phase - width;
+    header_time = start + real'(4 + header_edge) * ring_period;
+
+    // Release rst_n a phase after edge E(0) and send the write so that its header meets E(header_edge)
+    fork
+      begin
+        #(fall_time - $realtime);
+        rst_n = 1'b0;
+        #(width);
+        rst_n = 1'b1;
+      end
+      begin
+        wait_ring_cycles(3 + header_edge);
+        ring_access(RING_WRITE, 0, REG_CONTROL, 32'h0000_0B63, kind, value);
+      end
+    join
+    if (ring_header_cycle != start_cycle + 4 + header_edge) fail("bench: reset window header at the wrong ring_clk edge");
+
+    // Error up to E(1) once the reset is on, OK from E(2)
+    after_fall = header_time > fall_time;
+    if (kind < 0) fail($sformatf("no answer to a write with its header at edge %0d after a %0.1f ns rst_n pulse", header_edge, width));
+    else if (header_edge >= 2 && kind != RING_OK)
+      fail($sformatf("write with its header at edge %0d after rst_n rose answered with kind %0d, expected OK", header_edge, kind));
+    else if (header_edge < 2 && after_fall && kind != RING_ERROR)
+      fail($sformatf("write with its header at edge %0d after rst_n rose, during the %0.1f ns reset, answered with kind %0d, expected error",
+                     header_edge, width, kind));
+
+    // A write answered with error leaves CONTROL at its reset value
+    wait_ring_cycles(4);
+    read_register(REG_CONTROL, value, read_kind);
+    if (read_kind != RING_OK) fail($sformatf("CONTROL read after the reset window answered with kind %0d", read_kind));
+    else if (kind == RING_ERROR && value !== CONTROL_RESET)
+      fail($sformatf("write of B63 answered with error left CONTROL at %h, expected %h", value, CONTROL_RESET));
+    else if (kind == RING_OK && header_edge >= 2 && value !== 32'h0000_0B63)
+      fail($sformatf("write of B63 answered OK after the reset left CONTROL at %h", value));
+    else if (value !== CONTROL_RESET && value !== 32'h0000_0B63)
+      fail($sformatf("CONTROL reads %h after a reset and a write of B63", value));
+    control_now = value;
+  endtask
+
+  task automatic reset_window();
+    real phases [5];
+    real widths [2];
+    int kind;
+    string line;
+    phases = '{0.4, 2.9, 5.3, 7.8, 9.6};
+    widths = '{1.7, 23.0};
+    for (int w = 0; w < 2; w++)
+      for (int p = 0; p < 5; p++) begin
+        line = $sformatf("rst_n pulse of %0.1f ns released %0.1f ns after a ring_clk edge, answers for headers at edges -3 to 4:", widths[w], phases[p]);
+        for (int h = -3; h <= 4; h++) begin
+          reset_window_case(h, phases[p], widths[w], kind);
+          line = {line, kind == RING_OK ? " OK" : kind == RING_ERROR ? " error" : " none"};
+        end
+        note(line);
+      end
+  endtask
+
   task automatic test_short_reset();
     bit [31:0] value;
     int kind;
@@ -1498,10 +1718,13 @@ module holm_twe_tb;
     rst_n = 1'b1;
     wait_ring_cycles(1);
     read_register(REG_CONTROL, value, kind);
-    if (kind < 0) fail("no answer to a ring read just after a short reset");
+    if (kind != RING_OK) fail($sformatf("read with its header at the second ring_clk edge after a short reset answered with kind %0d, expected OK", kind));
     wait_ring_cycles(10);
     expect_register(REG_CONTROL, CONTROL_RESET, "CONTROL after short resets");
     note($sformatf("short resets: %0d answers OK, %0d answers error", answers[2], answers[3]));
+
+    // Answers around the release, for short and long resets
+    reset_window();
 
     // Tiles after the short resets
     quiet_axi();
@@ -1548,7 +1771,7 @@ module holm_twe_tb;
     join_none
     initial_reset();
     case (test_name)
-      "uniform_stream": test_stream(KIND_UNIFORM, 14, 3, "uniform_tile_cycles", 36);
+      "uniform_stream": test_uniform_stream();
       "distinct_stream": test_stream(KIND_DISTINCT, 10, 2, "distinct_tile_cycles", 132);
       "power_virus": test_power_virus();
       "random": test_random();

@@ -87,6 +87,9 @@ module twe_lane_tb;
   int credit_edges [$];
   int mask_edges [$];
   int round_trip = 1;
+  bit spread_trips = 1'b0;
+  int credit_trips [$];
+  int mask_trips [$];
   int expect_kind = 0;
   bit [511:0] expect_data;
   int grant_percent = 100;
@@ -179,6 +182,8 @@ module twe_lane_tb;
     mask_credits = 0;
     credit_edges.delete();
     mask_edges.delete();
+    credit_trips.delete();
+    mask_trips.delete();
     expect_kind = 0;
   endfunction
 
@@ -210,6 +215,7 @@ module twe_lane_tb;
       expect_data = tile_words[slot][pop_word];
       credits--;
       void'(credit_edges.pop_front());
+      if (spread_trips) void'(credit_trips.pop_front());
       words_popped++;
       pop_word++;
       if (pop_word == tile_size[slot]) begin
@@ -222,6 +228,7 @@ module twe_lane_tb;
       expect_data = {256'd0, tile_mask[mask_pop_tile % TILES]};
       mask_credits--;
       void'(mask_edges.pop_front());
+      if (spread_trips) void'(mask_trips.pop_front());
       masks_popped++;
       mask_pop_tile++;
     end
@@ -242,6 +249,7 @@ module twe_lane_tb;
         if (beat_cycle[slot][completer] != 0 && latency > max_latency) max_latency = latency;
         credits++;
         credit_edges.push_back(cycle);
+        if (spread_trips) credit_trips.push_back(random_range(1, round_trip));
         push_word++;
         if (push_word == tile_size[slot]) begin
           push_word = 0;
@@ -262,6 +270,7 @@ module twe_lane_tb;
       end
       mask_credits++;
       mask_edges.push_back(cycle);
+      if (spread_trips) mask_trips.push_back(random_range(1, round_trip));
       mask_tile++;
       if (mask_credits > 1) fail("a second out_push_mask before the mask word was popped");
     end
@@ -329,6 +338,13 @@ module twe_lane_tb;
       endcase
       mask_percent = random_range(5, 100);
       round_trip = random_range(1, 8);
+    end
+
+    // Grant each word within 1 to round_trip edges after its credit, words first
+    if (spread_trips) begin
+      if (credits > 0 && credit_edges[0] + credit_trips[0] <= cycle + 1) out_grant = 1'b1;
+      else if (mask_credits > 0 && mask_edges[0] + mask_trips[0] <= cycle + 1) out_grant_mask = 1'b1;
+      return;
     end
 
     // Grant a word at least round_trip edges after its credit
@@ -444,21 +460,39 @@ module twe_lane_tb;
     $display("FIGURE lane_max_latency %0d", max_latency);
   endtask
 
-  task automatic test_uniform_read();
+  task automatic uniform_tiles(input int count, input string what, inout int worst);
     int span;
-    int worst;
     int first;
-    idle_drain(6);
-    valid_percent = 100;
     first = tiles_created;
-    add_tiles(KIND_UNIFORM, 6);
-    wait_drained(1000, "uniform_read");
-    worst = 0;
+    add_tiles(KIND_UNIFORM, count);
+    wait_drained(1000, what);
     for (int t = first; t < tiles_created; t++) begin
       span = beat_cycle[t % TILES][BEATS - 1] - beat_cycle[t % TILES][0] + 1;
       if (span > worst) worst = span;
-      if (span != BEATS) fail($sformatf("uniform tile %0d read in %0d cycles, expected 16", t, span));
+      if (span != BEATS) fail($sformatf("%s: uniform tile %0d read in %0d cycles, expected 16", what, t, span));
     end
+  endtask
+
+  task automatic test_uniform_read();
+    int worst;
+    worst = 0;
+    valid_percent = 100;
+
+    // Idle drain at the longest round trip
+    idle_drain(6);
+    uniform_tiles(6, "round trip 6", worst);
+
+    // Shorter round trips
+    for (int edges = 1; edges < 6; edges++) begin
+      idle_drain(edges);
+      uniform_tiles(3, $sformatf("round trip %0d", edges), worst);
+    end
+
+    // Grant each word 1 to 6 edges after its credit
+    idle_drain(6);
+    spread_trips = 1'b1;
+    uniform_tiles(24, "round trips of 1 to 6", worst);
+    spread_trips = 1'b0;
     $display("FIGURE lane_uniform_read_cycles %0d", worst);
   endtask
 
