@@ -13,13 +13,14 @@ TOP_SDC := constraints/holm_twe.sdc
 all: place-lane place-top
 
 include tools/tools.mk
+include tools/checks.mk
 
 # Sign-off checks that need only the sources
 .PHONY: function-lane function-top
 function-lane:
-	signoff run signoff/twe_lane.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/twe_lane.function
+	signoff run signoff/twe_lane.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/twe_lane.function
 function-top:
-	signoff run signoff/holm_twe.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/holm_twe.function
+	signoff run signoff/holm_twe.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/holm_twe.function
 
 # Early sign-off: the lane on its placed layout, the top on its synthesized netlist
 .PHONY: early early-lane early-top
@@ -36,10 +37,9 @@ check-floorplan: place-lane
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_floorplan.py --cases tests/cases/floorplan
 
 # Every level rebuilt and signed off, the lane first
-# Routing and the final views are not in the flow yet, so this run cannot pass.
 .PHONY: signoff
 signoff: place-lane abstract-lane place-top
-	signoff run signoff/twe_lane.toml -j $(THREADS)
+	signoff run signoff/twe_lane.toml -j $(THREADS) -D build=$(BUILD)
 	signoff run signoff/holm_twe.toml -j $(THREADS)
 
 # Continuous integration: every step runs, and the summary counts them
