@@ -8,23 +8,26 @@ the design's own hazards. Only faults that could be shown with a failing case
 were kept. Each one was fixed in the specification, and no requirement was
 eased.
 
-A run marked "testbench" is one of the self-checking runs of the testbench. A
-run marked "layout" becomes possible once the floorplan and placement of that
-level exist.
+The covering runs are named as Holm-TWE verification names them. A top run is
+a run of the top testbench and a lane run one of the lane testbench. Every
+testbench run named here was last made on the RTL of commit dd2d3d8 with the
+testbenches of commit 9d4935c, and passed (``BENCH PASS``) in Verilator and in
+the four-state simulator. Layout checks are named by the make target or the
+sign-off check that makes them.
 
 Findings
 --------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 8 30 27 22 8
+   :widths: 5 8 26 25 26 10
 
    * - id
      - severity
      - failing case
      - fix
      - covered by
-     - run
+     - result
    * - R1
      - high
      - The reservation counted one word per beat up to L4 behind a registered
@@ -32,12 +35,14 @@ Findings
        to read at depth 2 and 48 or more at depth 1, so the lane fell behind
        the drain's 36 cycles a tile.
      - Exact reservation from the distinct-color flags, with one word only for
-       the beat not yet seen. ``LANE_FIFO_DEPTH`` is chosen among the depths
-       that meet the 16-cycle read and the sustained rates, nearest 28,000
-       cells.
-     - Lane bench, 16-cycle read with a round trip of 6 edges. Top bench,
-       uniform and distinct streams (36 and 132 cycles a tile).
-     - testbench
+       the beat not yet seen. ``LANE_FIFO_DEPTH`` is 3, the depth nearest
+       28,000 cells among those that meet the 16-cycle read and the sustained
+       rates.
+     - Lane ``test=uniform_read`` (``lane_uniform_read_cycles`` 16). Top
+       ``test=uniform_stream`` (``top_lane_read_cycles`` 16 for every lane,
+       ``uniform_tile_cycles`` 36) and ``test=distinct_stream``
+       (``distinct_tile_cycles`` 132).
+     - passed
    * - R2
      - high
      - Neither the flush word nor the mask word was reserved. With 33 colors in
@@ -47,9 +52,9 @@ Findings
      - Beat 15 reserves two words. The mask word has its own register, and the
        next beat 15 waits until it is free. ``tb_ready`` is low for one cycle
        after beat 15, which gives the flush word its own write cycle.
-     - Lane bench, tile ends into a full store with a stalled drain, latency
-       measured at ``out_push`` for every word (at most 7).
-     - testbench
+     - Lane ``test=latency`` and ``test=full_store``, which measure the latency
+       at ``out_push`` for every word (``lane_max_latency`` 6, at most 7).
+     - passed
    * - R3
      - high
      - Grants for the next tile waited until the whole bank was free. With 7 to
@@ -57,10 +62,11 @@ Findings
        tile against 36) and all-distinct tiles 135.5 against 132.
      - Bank release by region. The writer starts a bank as soon as the tile's
        last write is in.
-     - Top bench, uniform and distinct streams, figures
-       ``bench_uniform_tile_cycles`` (at most 36) and
-       ``bench_distinct_tile_cycles`` (at most 132).
-     - testbench
+     - Top ``test=uniform_stream`` and ``test=distinct_stream``, whose figures
+       the sign-off goals ``bench_uniform_tile_cycles`` (at most 36) and
+       ``bench_distinct_tile_cycles`` (at most 132) hold. Top
+       ``test=power_virus`` (``power_virus_tile_cycles`` 36).
+     - passed
    * - R4
      - medium
      - The two masks of a header pair entered lane 1's chain register in the
@@ -70,9 +76,11 @@ Findings
      - The odd lane's chain stage moves its mask to bits 511:256 and the pair
        is merged in the chain. s_k travels on ``out_push_rows``. Every cycle
        with a grant high pops one word.
-     - Top bench, mixed tiles with different s_k in a pair, compared with the
-       model. A lane granted on consecutive edges.
-     - testbench
+     - Top ``test=random +seed=1`` and ``+seed=2`` (lanes of different sizes
+       within a pair) and ``test=vectors``, compared with the model. Lane
+       ``test=uniform_read``, whose idle drain grants on consecutive edges, and
+       lane ``test=random``.
+     - passed
    * - R5
      - medium
      - ``tb_ready``, ``tb_flush_ready`` and ``axi_bready`` came from flops with
@@ -80,18 +88,23 @@ Findings
        arrived, so a transfer was taken and then cleared.
      - Every ready and every AXI valid at the top's ports is gated by its
        domain's asynchronously asserted internal reset.
-     - Top bench, each reset asserted between two edges during a transfer, no
-       transfer completes.
-     - testbench
+     - Top ``test=reset_clk`` (each ready and valid falls at once during a
+       transfer), ``test=reset_ring`` (``ring_out_valid``) and
+       ``test=short_reset``.
+     - passed
    * - R6
      - medium
      - A stage whose clock gate was off during a stall kept its fill position
        and partial word through a synchronous reset, so the first tile after
        reset was packed behind stale colors.
      - The reset forces every clock gate open.
-     - Top bench, reset in mid-tile while a lane is stalled, then a tile
-       compared with the model. Netlist runs from random start states.
-     - testbench
+     - Top ``test=reset_clk`` (a second reset while the lanes are stalled in
+       mid tile, then tiles compared with the model). Lane ``test=reset``.
+       The sign-off check ``gatesim``, which runs the top testbench on a
+       level's synthesized and routed netlists from three random start states
+       and from all ones.
+     - testbench runs passed, ``gatesim`` passed on the lane and not run on
+       the top
    * - R7
      - high
      - A reset of ``clk`` alone in mid-burst dropped WVALID without a
@@ -100,9 +113,9 @@ Findings
      - The AXI port belongs to the ``clk`` reset domain and the fabric resets
        its side with ``rst_n``. A reset drops every tile in flight without
        ``tb_done_valid``. The integration notes say so.
-     - Top bench, ``rst_n`` in mid-burst with the L2 model's port reset
-       together, then the next tiles compared with the model.
-     - testbench
+     - Top ``test=reset_clk``, with ``rst_n`` in mid-burst and the L2 model's
+       port reset together, then the next tiles compared with the model.
+     - passed
    * - R8
      - medium
      - Across a reset of one domain the ring handshake had no outcome. A packet
@@ -113,39 +126,42 @@ Findings
        ``clk`` is in reset the node answers its own requests with an error,
        and a request held across a reset is ignored until the other side
        drops it.
-     - Top bench, each reset alone in the middle of a ring access, and a ring
-       access in the first cycle after each reset ends.
-     - testbench
+     - Top ``test=reset_clk``, ``test=reset_ring`` (16 CONTROL writes cut at
+       every step of the handshake), ``test=short_reset`` and ``test=ring``.
+     - passed
    * - R9
      - medium
      - SLVERR and DECERR responses were counted like OKAY, so ``tb_done``
        reported an incomplete block as written.
      - ``tb_done_error`` is the OR of BRESP[1] over the tile's bursts, and a
        sticky register holds the first failing tile's address.
-     - Top bench with error responses from the L2 model.
-     - testbench
+     - Top ``test=errors``.
+     - passed
    * - R10
      - high
      - The lanes abutted the north edge, where the top had no rows, so the
        4,244 north ports had no port buffer, which sign-off requires at every
        digital port.
-     - A row of top cells about 5 um high along the north edge holds the port
+     - A row of top cells 5.4 um high along the north edge holds the port
        buffers, and the lane's tile-buffer budget includes the buffer's delay.
-     - Sign-off electrical check of the top. Floorplan check of pin sides and
-       the north row.
-     - layout
+     - ``make check-floorplan`` (pin sides and the north row) on the placed
+       top, with 4,238 north port buffers held under their pins. The sign-off
+       check ``electrical`` of the routed top.
+     - floorplan check passed, ``electrical`` not run (top not routed)
    * - R11
      - medium
      - The lane was counted at 4,400 flops. The stage table needs about 5,400,
        which with 22,000 other cells fills a 69 um by 110 um lane to about 56%
        before clock tree and repair, and four chains would each exceed 1,300
        flops.
-     - The lane is planned at about 9,000 um2 (78 um by 116 um) with 5 chains,
-       and the strip at about 885 um by 145 um. The first synthesis sets the
-       outline at 52%.
-     - Utilization of the placed lane in the floorplan check. Chain lengths in
-       the scan shift simulation.
-     - layout
+     - The lane has 5 chains, and the first synthesis sets the outline at 52%.
+       At depth 3 this gave 68.688 um by 98.280 um for 6,464 flops, and a
+       strip of 792.4 um by 128.5 um.
+     - ``make check-floorplan`` (lane utilization 54.3% placed, 52% at the
+       floorplan). Chain lengths traced in the routed lane (1,292 and 1,293
+       flops). The scan shift simulation through every chain.
+     - floorplan check and chain trace passed, scan shift simulation not
+       run yet
 
 Second reading
 --------------
@@ -156,71 +172,104 @@ Holm-TWE interface.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 8 30 27 22 8
+   :widths: 5 8 26 25 26 10
 
    * - id
      - severity
      - failing case
-     - done
+     - outcome
      - covered by
-     - run
+     - result
    * - S1
      - high
      - With early release the drain writes a bank while the AXI writer still
        reads it, and both need the single port of the same SRAM in one cycle.
        Nothing said which one waits.
-     - A word is granted only when its row has been read and the bank's
-       remaining reads are due to finish before it lands. A write takes the
-       SRAM from a read that meets it, and the read waits (specification,
-       Staging and bank release).
-     - Top bench, mixed streams with AXI back-pressure, compared with the
-       model. Uniform and distinct streams without back-pressure, with no
-       idle cycle on W.
-     - testbench
+     - Rule settled, and writes win. A word is granted only when its region
+       has been read and the bank's remaining reads and the writes in flight
+       into it are at most 8. A write takes the bank from a read that meets
+       it, and the read waits a cycle (specification, Staging and bank
+       release).
+     - Top ``test=random +seed=1`` and ``+seed=2``, mixed tiles with AW and W
+       back-pressure, compared with the model. A counter bound into staging
+       in a scratch build found 128 and 137 reads that waited for a write in
+       these runs, and none in ``test=distinct_stream``. Top
+       ``test=uniform_stream`` and ``test=distinct_stream`` keep W at 36 and
+       132 cycles a tile without back-pressure.
+     - passed
    * - S2
      - high
      - At the last beat of a tile with one color per pixel the reservation
        must cover beat 11's word in flight, the unseen beat 14, and beat 15
        with its flush word, 4 words in all. A store of 3 words or fewer
        cannot read the tile in 16 cycles.
-     - The store is the FIFO and two output word registers that the
-       reservation counts, and the unused skid register of L1 is removed. The
-       depth then follows from the drain's round trip, and depth 3 also has to
-       fit five scan chains (specification, Reservation, Store depth and Scan
-       chains).
-     - Lane bench, 16-cycle read with a round trip of 6 edges. Scan shift
-       simulation for the chain lengths.
-     - testbench, layout
+     - Fixed. The store is the FIFO of depth 3 and two output word registers
+       that the reservation counts, 5 words in all, and the unused skid
+       register of L1 is removed. The lane's 6,464 flops fit five chains of
+       at most 1,293 (specification, Reservation and Store depth).
+     - Lane ``test=uniform_read`` (round trips of 1 to 6 edges,
+       ``lane_uniform_read_cycles`` 16). Top ``test=uniform_stream``, which
+       reads a uniform tile through each lane alone (``top_lane_read_cycles``
+       16 for every lane).
+     - passed
    * - S3
      - medium
      - A ``clk`` reset shorter than a ``ring_clk`` period can fall between two
        ``ring_clk`` edges, so a synchronizer that samples it misses it and the
        node serves a request from cleared registers instead of answering with
        an error.
-     - The ring sees the ``clk`` reset through a reset synchronizer on
+     - Fixed. The ring sees the ``clk`` reset through a reset synchronizer on
        ``ring_clk`` whose asynchronous clear is ``rst_n`` (specification,
        Resets).
-     - Top bench, an ``rst_n`` pulse shorter than a ``ring_clk`` period during
-       a ring access, answered with an error.
-     - testbench
+     - Top ``test=short_reset``, with ``rst_n`` pulses of 1.3 ns to 8.8 ns
+       during ring reads and the error window of Holm-TWE interface, Resets,
+       checked edge by edge.
+     - passed
    * - S4
      - high
      - After a ``clk`` reset the lanes start again at beat 0. A tile buffer
        that carries on with a partly sent tile shifts every later tile by the
        beats it had sent, and its queued commands no longer match the tiles.
-     - The tile buffer resets with ``rst_n``, abandons partly sent tiles and
-       queued commands, and starts every lane at beat 0 with new commands
-       (specification, Resets, and the integration notes).
-     - Top bench, ``rst_n`` in mid-tile with the tile-buffer model reset
-       together, then new tiles compared with the model.
-     - testbench
+     - Settled in Holm-TWE interface, Resets. The tile buffer resets with
+       ``rst_n``, abandons partly sent tiles and queued commands, and starts
+       every lane at beat 0 with new commands.
+     - Top ``test=reset_clk``, with ``rst_n`` in mid-tile and the tile-buffer
+       model reset together, then new tiles compared with the model.
+     - passed
    * - S5
      - medium
      - A node has no slot for its answer while it passes another packet, so
        two requests in flight on the ring can make two packets collide.
-     - The ring master keeps one request in flight on the whole ring and waits
-       for the answer (specification, Register ring, and the integration
-       notes).
-     - The top bench's ring peer keeps to the rule. The rule binds the chip's
-       ring master, so no run inside the design can check it.
-     - testbench
+     - Settled. The ring master keeps one request in flight on the whole ring
+       and waits for the answer (specification, Register ring, and the
+       integration notes).
+     - The top testbench's ring peer keeps to the rule and asserts it in every
+       run with ring traffic. The rule binds the chip's ring master, so no run
+       inside the design can check it.
+     - passed (the peer's assertion)
+
+Sign-off checks of function
+---------------------------
+
+The sign-off checks ``lock``, ``design``, ``bench`` and ``mutants`` passed on
+both levels, on the RTL and testbenches of commit 9d4935c. The lane's
+``bench`` runs the lane where it stands in the top testbench.
+
+=====  ==========================  ==========================
+level  mutants caught              control mutants caught
+=====  ==========================  ==========================
+top    27 of 30 (3 equivalent)     20 of 20
+lane   29 of 30                    18 of 20
+=====  ==========================  ==========================
+
+The whole sign-off of the routed lane also passed ``gatesim`` on all 11 runs,
+from every start state, on the synthesized and the routed netlist.
+
+Not yet run
+-----------
+
+* The sign-off check ``gatesim`` (R6) of the top, which needs the routed top.
+* The sign-off check ``electrical`` of the top (R10), which needs the routed
+  top.
+* The scan shift simulation through every chain (R11). The lane's chains
+  have only been traced by connection.

@@ -3,8 +3,8 @@ Holm-TWE integration notes
 
 Holm-TWE sits in each shader core between the tile buffer, which lies along its
 north edge, and the L2 fabric port along its south edge. The block is a strip
-about 885 um wide and 145 um high, routed on M1 to M7, with its power grid on
-M8 and M9 fed from bumps directly over it. Its ports and their protocols are
+of 792.396 um by 128.520 um, with signals routed on M2 to M7 and its power grid
+on M8 and M9 fed from bumps directly over it. Its ports and their protocols are
 specified in Holm-TWE interface, and its structure in Holm-TWE specification.
 
 Pins and sides
@@ -12,47 +12,64 @@ Pins and sides
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 66 22
+   :widths: 10 60 12 18
 
    * - edge
      - pins
      - count
+     - layer
    * - north
      - ``tb_valid[k]``, ``tb_ready[k]`` and ``tb_data[512k+511:512k]`` over
        lane k in lane order from west to east, with ``scan_in`` and
-       ``scan_out`` of chains 5k to 5k+4 beside them. ``tb_flush_*`` and
-       ``tb_done_*`` over the center.
+       ``scan_out`` of chains 5k to 5k+4 beside them (524 pins a lane).
+       ``tb_flush_*`` and ``tb_done_*`` over the center (52 pins).
      - 4,244
+     - M3 over the lanes, M5 over the center
    * - south
-     - ``axi_*``, ``clk`` and ``rst_n``, under the center.
+     - ``axi_*``, ``clk`` and ``rst_n``, under the center, with ``clk`` and
+       ``rst_n`` in the middle of the row.
      - 660
+     - M3
    * - west
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``,
-       ``scan_en``, and ``scan_in`` and ``scan_out`` of chains 40 to 47.
+       ``scan_en``, and ``scan_in`` and ``scan_out`` of chains 40 to 47, beside
+       the band at the south end of the edge.
      - 53
+     - M4
    * - east
      - none
      - 0
+     -
 
-Every port has a buffer inside the block. The timing views assume that a
+Lane k's tile-buffer pins lie over lane k, which is 68.688 um wide. Measured
+from the block's west edge, lane k starts at 5.94 + 74.088k um for lanes 0 to
+3 and at 495.522 + 74.088(k - 4) um for lanes 4 to 7. The command and AXI pins
+lie over and under the center, between 296.9 um and 495.5 um from the west
+edge.
+
+The port buffers sit inside the block along its edges, and the north ones in a
+row of top cells 5.4 um high over the lanes. The timing views assume that a
 ``BUFx2`` drives each input and that each output sees a load of 4 fF.
 
 Clocks and resets
 -----------------
 
 =================  ======  =====================================================
-pin                 edge    use
+pin                edge    use
 =================  ======  =====================================================
-``clk``             south   1.0 GHz, for the tile buffer, AXI and the lanes
-``rst_n``           south   reset of the ``clk`` domain
-``ring_clk``        west    100 MHz, asynchronous to ``clk``, register ring only
-``ring_rst_n``      west    reset of the ``ring_clk`` domain
+``clk``            south   1.0 GHz, for the tile buffer, AXI and the lanes
+``rst_n``          south   reset of the ``clk`` domain
+``ring_clk``       west    100 MHz, asynchronous to ``clk``, register ring only
+``ring_rst_n``     west    reset of the ``ring_clk`` domain
 =================  ======  =====================================================
 
-You can assert either reset at any time and for any length. The block
-synchronizes the release in each domain, so you need no phase relation between
-the two clocks or between a reset and its clock. The tile-buffer and AXI
-ports belong to the ``clk`` domain, the ring ports to ``ring_clk``.
+You can assert either reset at any time and for any length, even shorter than a
+period of the other clock. The block synchronizes the release in each domain,
+so you need no phase relation between the two clocks or between a reset and its
+clock. The tile-buffer and AXI ports belong to the ``clk`` domain, the ring
+ports to ``ring_clk``. When a reset falls, the readies and valids of its ports
+fall at once, and no transfer is taken while it is low. Holm-TWE interface,
+Resets, gives the first edge at which each port works again.
 
 Tile buffer
 -----------
@@ -63,7 +80,7 @@ and ``tb_data`` until the beat is accepted. It must reset its side with
 tile buffer abandons every partly sent tile and every queued flush command, and
 starts each lane again at beat 0 with new commands. A flush command may come
 before, during or after its tile's beats, and commands are matched with tiles
-in order.
+in order. The block queues 4 commands.
 
 The tile scheduler reuses tile-buffer rows a fixed count after it sends them.
 The encoder bounds the time from a beat's acceptance to the store write of its
@@ -72,11 +89,15 @@ word to 7 cycles for that reason (Holm-TWE interface, Tile-buffer data port).
 L2 fabric
 ---------
 
-The AXI4 port is write-only, with 512-bit data and every ID 0. It belongs to
-the ``clk`` reset domain, so the fabric must reset its side of this port with
-``rst_n``, as AXI4 requires of ARESETn. A reset of ``clk`` drops the bursts in
-flight and the tiles they belong to, and no ``tb_done_valid`` is given for
-them.
+The AXI4 port is write-only, with 512-bit data and every ID 0. Bursts are INCR
+of 64-byte beats, at most 16 beats long, and never cross a 4 KB boundary. At
+most 16 bursts are outstanding, and ``axi_bready`` is high whenever the block
+is out of reset.
+
+The port belongs to the ``clk`` reset domain, so the fabric must reset its side
+of this port with ``rst_n``, as AXI4 requires of ARESETn. A reset of ``clk``
+drops the bursts in flight and the tiles they belong to, and no
+``tb_done_valid`` is given for them.
 
 The throughput figures (36 cycles a tile with one color per pixel, 132 for an
 all-distinct tile) hold while the fabric never back-pressures AW or W. With
@@ -88,64 +109,101 @@ Register ring
 The ring is a daisy chain of valid and data without ready, clocked by
 ``ring_clk``. Connect ``ring_in_*`` to the previous node's output and
 ``ring_out_*`` to the next node's input, and address this node by its hop
-count.
+count. A packet that passes the node leaves it 2 ``ring_clk`` cycles after it
+came in.
 
-The ring master must keep one request in flight on the whole ring and wait for
-its response before it sends the next packet of any kind. A node has no slot
-for an answer between the packets that it passes, so a second request in
-flight could make two packets collide.
+Your ring master must follow these rules:
+
+* Keep at most one request in flight on the whole ring, and wait for its
+  response before you send the next packet of any kind. A node has no slot for
+  an answer between the packets that it passes, so a second request in flight
+  could make two packets collide.
+* While ``clk`` runs at 1 GHz, expect the answer 2 to 12 ``ring_clk`` cycles
+  after the request's last flit.
+* Expect an error answer (kind 3) after a ``clk`` reset. Number the ``ring_clk``
+  edges from the first one after ``rst_n`` rises, which is edge 1. A request
+  whose header is sampled after ``rst_n`` falls and no later than edge 1 is
+  answered with an error, and a request whose header is sampled at edge 2 or
+  later is served. A write answered with an error changes no register. When
+  ``rst_n`` rises within the setup and hold window of a ``ring_clk`` edge,
+  that edge may or may not count as edge 1.
+* Expect no answer to a request that a ``ring_rst_n`` reset cuts off. The access
+  is then done completely or not at all.
 
 Power and bumps
 ---------------
 
-The block's grid takes VDD and VSS from two rows of bumps on a 50 um pitch,
-about 47 um and 97 um from its south edge, 18 bumps a row centred along the
-strip. VDD and VSS alternate along each row and between the rows, with VDD at
-the west end of the south row. Your bump array must place bumps of the right
-rail at these sites. The block's IR drop is analysed with ideal sources at the
-bump sites, so the drop in the package and the bumps comes on top of it.
+The block's grid takes VDD and VSS from two rows of bumps on a 50 um pitch, 47
+um and 97 um from its south edge, 15 bumps a row. The first bump of each row
+stands 46.198 um from the west edge. VDD and VSS alternate along each row and
+between the rows, with VDD at the west end of the south row, which gives 15
+bumps per rail. Your bump array must place bumps of the right rail at these 30
+sites. Each bump feeds the block's M9 straps of its rail under a 16 um pad, 45
+feed points in all, which the top's power grid step lists beside the layout.
+
+The block's IR drop is analysed with ideal sources at these feed points, so the
+drop in the package and the bumps comes on top of it. The lane's share of the
+limit is 0.5% and the top's 1.9%. The routed lane has been analysed at 0.108%
+on VDD and 0.105% on VSS, and the top has not been analysed yet.
 
 Scan
 ----
 
-The block has 48 chains:
+The block has 48 chains. Shift at 100 MHz on both clocks with ``scan_en`` = 1,
+and hold ``scan_en`` at 0 in functional operation.
 
-=============  =================  ===========
-chains          clock              content
-=============  =================  ===========
-0 to 39         ``clk``            lane k has chains 5k to 5k+4
-40 to 46        ``clk``            top level
-47              ``ring_clk``       top level
-=============  =================  ===========
+=============  =================  ======================  ==========================
+chains         clock              flops                   pins
+=============  =================  ======================  ==========================
+0 to 39        ``clk``            1,292 or 1,293 each     lane k has chains 5k to
+                                                          5k+4, on the north edge
+40 to 46       ``clk``            1,174 each              west edge
+47             ``ring_clk``       88                      west edge
+=============  =================  ======================  ==========================
 
-Shift at 100 MHz on both clocks with ``scan_en`` = 1, and hold ``scan_en`` at 0
-in functional operation. No chain is longer than 1,300 flops. Each chain runs
-through the inverted outputs of the ASAP7 scan flops, so a bit is inverted once
-per flop on its way through.
+The RTL ties ``scan_out`` to 0, and the layout stitches the chains by location.
+Take each chain's length from the delivered netlist. Each chain runs through
+the inverted outputs of the ASAP7 scan flops, so a bit is inverted once per
+flop, and a chain with an odd number of flops returns the pattern inverted.
+The reset synchronizers are not in any chain.
 
 Delivered views
 ---------------
 
+The lane is routed, and its views come from the routed lane. The top is placed
+and its clock tree and routing are in progress, so none of its layout views is
+delivered yet.
+
 .. list-table::
    :header-rows: 1
-   :widths: 28 72
+   :widths: 18 41 41
 
    * - view
-     - content
+     - lane ``twe_lane``
+     - top ``holm_twe``
    * - GDS
-     - routed layout of the top, with the lanes and SRAMs merged in
+     - routed and filled layout
+     - not yet (top not routed)
    * - LEF
-     - abstracts of the top and the lane
+     - abstract with every layer up to M6 closed over the lane
+     - not yet
    * - Liberty
-     - timing views of the top and the lane at SS (0.63 V, 100 C), TT
-       (0.7 V, 25 C) and FF (0.77 V, 0 C)
+     - timing views at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF
+       (0.77 V, 0 C), with the built clock tree on extracted wires
+     - not yet
    * - netlist
-     - gate-level Verilog of the top and the lane, with the scan chains
-       stitched
+     - gate-level Verilog of the routed lane, with the scan chains stitched
+     - synthesized netlist only
    * - SPEF
-     - extracted parasitics of the top and the lane
+     - not written yet
+     - not yet
    * - SDC
-     - constraints for each mode, ``func`` and ``shift``
+     - constraints of the lane for ``func`` and ``shift``
+     - constraints of the top for ``func`` and ``shift``
+
+``make final-lane`` builds the routed lane and ``make views-lane`` its LEF and
+Liberty views. The lane's timing views give a clock insertion of 169 to 210 ps
+at SS, which the top's clock tree must balance at each lane's ``clk`` pin.
 
 The staging SRAM has a timing view at the typical corner only, so every figure
 on a path through an SRAM, in the delivered views too, is an estimate.
@@ -153,9 +211,9 @@ on a path through an SRAM, in the delivered views too, is an estimate.
 Power-virus vectors
 -------------------
 
-The delivery includes the activity of the power-virus run for the top and for
-the lane, with the IR maps of both rails at that load. The power virus is the
-testbench run that draws the most current with AXI never back-pressured. Its
-sample pattern, and the reason why no other pattern draws more, are given with
-the description of the testbench runs. Use these vectors when you analyse the
-chip's grid around the block.
+The power virus is the testbench run ``test=power_virus`` in the top and lane
+testbenches, the run that draws the most current with AXI never
+back-pressured. Its sample pattern, and the reason why no other pattern draws
+more, are given with the description of the testbench runs. The routed lane
+draws 5.85 mW at TT on it. Use this run when you analyse the chip's grid around
+the block. The top's power and IR maps at this load are not produced yet.

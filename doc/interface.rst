@@ -264,8 +264,8 @@ addr     name             access  reset        content
 Busy is 1 while a flush command has been accepted whose ``tb_done_valid`` has
 not been given. The write-error bit is set by the first tile that finishes with
 an error while the bit is 0, and ERROR_ADDR_* then take that tile's address.
-Counters wrap. CONTROL is read by the AXI writer when it sends an AW, so a
-change applies from the next burst on.
+Counters wrap. CONTROL is read by the AXI writer when it forms a burst, so a
+change applies to the bursts formed after the write is answered.
 
 Resets
 ~~~~~~
@@ -298,10 +298,11 @@ its own domain.
   The ``clk`` domain, its registers and tile traffic go on. A register access
   that the reset cut off is either done completely or not at all.
 
-A reset ends at the first edge of its own clock after the reset input rises.
-After that edge every port works normally: a beat, a command or a ring flit
-sampled at the second edge after the reset input rises is taken. A ring flit
-sampled at the first edge is lost.
+After ``ring_rst_n`` rises, the node takes every flit from the second
+``ring_clk`` edge on, and a flit sampled at the first edge is lost. After
+``rst_n`` rises, the valid/ready ports raise their readies within a few cycles
+(``tb_ready`` at the fifth edge at the earliest), and a transfer is taken at the
+first edge at which both valid and ready are sampled high, as at any time.
 
 Twe lane ``twe_lane``
 ---------------------

@@ -7,13 +7,19 @@ tile is flushed, it reads the per-sample colors of the 16x16 tile (4x MSAA,
 together with an 8-bit fragment-pointer mask, and writes the compressed block
 to L2 through a 512-bit AXI4 write port. Each of the GPU's ten shader cores has
 one encoder. The encoder is built on ASAP7 for 1.0 GHz at the slow corner
-(0.63 V, 100 C) as a strip of about 238,000 cells and eight SRAMs.
+(0.63 V, 100 C) as a strip of 792 um by 129 um with eight SRAMs.
 
 The design has two levels. The lane ``twe_lane`` is a hardened partition that
 encodes two tile rows. The top level ``holm_twe`` places it eight times and adds
 the drain, the staging SRAMs, the AXI writer and the register ring. The ports,
-data formats and registers are specified in Holm-TWE interface, and this
-document does not repeat them.
+data formats and registers are specified in Holm-TWE interface, which is
+authoritative for everything seen at the ports, and this document does not
+repeat them.
+
+Figures in this document come from the synthesized and laid-out design where
+a run has measured them. Figures marked as estimates come from a count or a
+track calculation, or from a run that rests on ideal clocks or on the SRAM's
+typical-only timing view.
 
 Names
 -----
@@ -21,18 +27,18 @@ Names
 The sign-off limits, the constraints and the layout scripts find the design by
 these names, and they must be kept exactly.
 
-=====================  ===============================================================
-item                    name
-=====================  ===============================================================
-top level               ``holm_twe``
-hardened partition      ``twe_lane``, instances ``u_lane0`` to ``u_lane7`` from west to east
-lane parameter          ``LANE_FIFO_DEPTH``, 1 to 3
-functional clock        ``clk``, 1.0 GHz, both levels
-register ring clock     ``ring_clk``, 100 MHz, asynchronous to ``clk``, top only
-resets                  ``rst_n`` for ``clk``, ``ring_rst_n`` for ``ring_clk``
-modes                   ``func``, and ``shift`` (scan shift at 100 MHz on both clocks)
-staging SRAM            ``fakeram_256x128`` inside ``twe_staging_ram``, eight instances
-=====================  ===============================================================
+=====================  ====================================================================
+item                   name
+=====================  ====================================================================
+top level              ``holm_twe``
+hardened partition     ``twe_lane``, instances ``u_lane0`` to ``u_lane7`` from west to east
+lane parameter         ``LANE_FIFO_DEPTH``, 1 to 3, set to 3
+functional clock       ``clk``, 1.0 GHz, both levels
+register ring clock    ``ring_clk``, 100 MHz, asynchronous to ``clk``, top only
+resets                 ``rst_n`` for ``clk``, ``ring_rst_n`` for ``ring_clk``
+modes                  ``func``, and ``shift`` (scan shift at 100 MHz on both clocks)
+staging SRAM           ``fakeram_256x128`` inside ``twe_staging_ram``, eight instances
+=====================  ====================================================================
 
 Compressed block
 ----------------
@@ -44,8 +50,7 @@ sub-block holds the distinct colors of its 32 pixels in pixel order, 8 colors
 a row, in s_k = 4 to 16 rows. A block has 36 rows when every pixel has one
 color and 132 rows when all samples differ.
 
-The header builder places sub-block k at row 4 + s_0 + ... + s_(k-1). The
-block carries no offset table, because a decoder finds the same offsets from
+The block carries no offset table, because a decoder finds the offsets from
 the mask bytes. Holm-TWE interface, Compressed block, gives the bit layout.
 
 Lane
@@ -95,7 +100,8 @@ table, edge e is the edge that accepts the beat.
      - store write, ``out_push``
 
 Beside the pipeline, ``twe_lane_reservation`` drives ``tb_ready`` and
-``twe_lane_mask`` collects the mask bytes into the tile's 256-bit mask word.
+``twe_lane_mask`` collects the mask bytes into the tile's 256-bit mask word
+and counts the tile's rows.
 
 A pair adds at most 8 colors to at most 7 pending ones, so a beat completes at
 most one word. After beat 15 the packer writes its partial word as the flush
@@ -159,12 +165,12 @@ accepted only when the mask register is free, and ``tb_ready`` is low in the
 cycle after it to give the flush word a store write cycle of its own.
 
 The store is the FIFO of ``LANE_FIFO_DEPTH`` words (``twe_lane_fifo``) and two
-output word registers behind it (``twe_lane_output``), ``LANE_FIFO_DEPTH`` + 2
-words in all, and the reservation counts every one of them. A separate register
-drives ``out_data`` with the popped word, which then leaves the lane from a
-flop. L1 has no skid register. It would never fill, because under this
-reservation an accepted beat never waits, and its flops now pay for one of the
-output word registers.
+output word registers behind it (``twe_lane_output``), 5 words in all at depth
+3, and the reservation counts every one of them. An empty FIFO passes a word
+straight on to a free output word register. A separate register drives
+``out_data`` with the popped word, which then leaves the lane from a flop. L1
+has no skid register. It would never fill, because under this reservation an
+accepted beat never waits.
 
 Store depth
 ~~~~~~~~~~~
@@ -187,18 +193,28 @@ popped by edge 14:
 
 A lane's round trip is the number of edges from the one at which the drain
 samples ``out_push`` to the one at which the lane samples ``out_grant`` for
-that word, with no other lane competing. The drain keeps the round trip at 6
-edges or fewer for every lane (see Drain). A credit and a grant each pass a
-register in the band and the arbiter registers its decision, which makes 3
-edges the shortest round trip of any lane. Depth 3 is therefore the depth that
-reads such a tile in 16 cycles, and depth 2 is not. When you measure the
-16-cycle read at the lane's own port, grant with a round trip of 6 edges.
+that word, with no other lane competing. The drain's round trips are 4 to 6
+edges (see Drain), so depth 3 is the depth that reads such a tile in 16
+cycles and depth 2 is not. Holm-TWE interface, Tile-buffer data port, promises
+the 16-cycle read for a drain that grants within 6 edges, and you measure it at
+the lane's own port with a round trip of 6 edges.
 
-``LANE_FIFO_DEPTH`` is fixed once the first synthesis has counted the lane. It
-is the depth nearest 28,000 cells among those that meet the 16-cycle read and
-the sustained 36 and 132 cycles per tile. Each word of depth adds about 1,000
-cells (512 flops and the wider read selection). Depth 3 must also fit the five
-scan chains of the lane (see Sizes and margins).
+The first synthesis chose ``LANE_FIFO_DEPTH`` 3 as the depth nearest the
+planned 28,000 cells among those that meet the 16-cycle read and the sustained
+36 and 132 cycles per tile. The lane testbench's later check of the read with a
+round trip of 6 edges showed that depth 3 is also the only depth that meets it:
+
+=====  ======  =====  ===========  ==========================
+depth  cells   flops  area (um2)   uniform tile, idle drain
+=====  ======  =====  ===========  ==========================
+1      15,730  5,438  2,500.5      18 cycles, fails
+2      16,087  5,950  2,677.2      19 cycles at a round trip
+                                   of 6 edges, fails
+3      17,089  6,464  2,891.3      16 cycles
+=====  ======  =====  ===========  ==========================
+
+Every depth sustains 36 and 132 cycles per tile at the top. Each word of depth
+adds 512 flops and about 200 um2.
 
 Clock gating and reset
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -210,10 +226,10 @@ low every gate is therefore open, and the synchronous reset reaches every
 register behind it. Each gate takes ``scan_en`` on its test enable.
 
 Only control registers are reset: the beat count, fill position, pointers,
-valid flags and ``tb_ready``. Data registers have no reset, because no data is
-used without its valid flag. The lane's ``rst_n`` is a synchronous copy of the
-top's reset, registered once per lane. After reset the lane is at beat 0 with an
-empty store and a free mask register.
+counts, valid flags and ``tb_ready``. Data registers have no reset, because no
+data is used without its valid flag. The lane's ``rst_n`` is a synchronous copy
+of the top's reset, registered once per lane. After reset the lane is at beat 0
+with an empty store and a free mask register.
 
 Top level
 ---------
@@ -228,18 +244,17 @@ Units
    * - unit
      - work
    * - ``twe_tile_sequencer``
-     - Queues the flush commands, matches the k-th command with the k-th tile,
-       and reports ``tb_done_*`` once every write response of the tile is in.
-       It also keeps the counters and the first failing address for the
-       registers.
+     - Queues 4 flush commands, matches the k-th command with the k-th tile,
+       keeps up to 8 tiles in flight, and reports ``tb_done_*`` once the last
+       write response of the tile is in. It also keeps the counters and the
+       first failing address for the registers.
    * - ``twe_drain`` with ``twe_drain_arbiter`` and ``twe_drain_chain``
-     - Credit counters and a round-robin arbiter at the center, a grant
-       pipeline, a credit register and a merge-chain register for every lane,
-       and the staging write register.
+     - Credit counters and a round-robin arbiter at the center, a stage in the
+       band under every lane with its credit register, grant pipeline and
+       merge-chain register, and the staging write register.
    * - ``twe_header_builder``
-     - Takes s_k from ``out_push_rows``, forms the sub-block offsets and the
-       block size, and passes the read plan of a finished tile to the AXI
-       writer.
+     - Takes each pair's s_k when its header row is granted, forms the block
+       size, and offers finished tiles to the AXI writer in bank order.
    * - ``twe_staging`` with ``twe_staging_ram``
      - Banks A and B of four SRAMs each, written by the drain and read by the
        AXI writer.
@@ -261,83 +276,165 @@ Drain
 The drain writes one staging row per cycle. For every lane the arbiter keeps the
 number of color words that the lane has offered (``out_push``) and that are not
 yet granted, and a flag for a held mask word (``out_push_mask``). Each cycle it
-grants one of these:
+grants one of 12 requesters, round robin:
 
-* one color word of one lane, round robin over the lanes that have a credit and
-  may write into their bank (see Staging and bank release),
-* one header row, which is the mask words of a lane pair (2k, 2k+1) whose color
-  words of the tile have all been granted and whose masks are both held.
+* one color word of one of the 8 lanes, when the lane has a credit and may
+  write into its bank (see Staging and bank release),
+* one of the 4 header rows, which is the mask words of a lane pair (2k, 2k+1)
+  whose color words of the tile have all been granted and whose masks are both
+  held.
 
-A grant travels to its lane through the lane's grant pipeline, the lane pops the
-word, and the word travels to the center on a merge chain. The west chain runs
-east from lane 0 to lane 3, and the east chain runs west from lane 7 to lane 4.
-Each chain has one register under each lane, which takes the lane's word or
-passes on the word from upstream. The grant pipelines are sized so that every
-lane's word reaches the center the same number of cycles after the arbiter's
-decision. Lanes 0 and 7, whose words pass four chain registers, have the
-shortest grant pipeline, and lanes 3 and 4 have one three registers longer. A
-chain register therefore never has to hold two words. The chain register of an
-odd lane moves its mask word into bits 511:256, and the two mask words of a
-header pair reach that register in the same cycle and are merged into one row.
+The arbiter registers its decision at the grant edge g. The grant travels to
+its lane through the lane's grant pipeline, the lane pops the word into its
+``out_data`` register, and the word travels to the center on a merge chain. The
+west chain runs east from lane 0 to lane 3, and the east chain runs west from
+lane 7 to lane 4. Each chain has one register under each lane, which takes the
+lane's word or passes on the word from upstream. The grant pipelines grow by
+one register per lane toward the center while the chain shrinks by one, so
+every word leaves the last chain register (under lane 3 or lane 4) at edge g+6.
+The staging write register loads it at g+7 and the SRAM writes it at g+8, and
+the row address waits in a shift register beside the chains. A chain register
+therefore never has to hold two words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 22 26 20
+
+   * - lanes
+     - grant registers
+     - chain registers to the center
+     - credit counted
+     - round trip (edges)
+   * - 0 and 7
+     - 1
+     - 4
+     - one cycle after it arrives
+     - 4
+   * - 1 and 6
+     - 2
+     - 3
+     - one cycle after it arrives
+     - 5
+   * - 2 and 5
+     - 3
+     - 2
+     - one cycle after it arrives
+     - 6
+   * - 3 and 4
+     - 4
+     - 1
+     - in the cycle it arrives
+     - 6
+
+A lane's credit register in the band samples ``out_push``. The arbiter counts
+the credit of lanes 3 and 4 in the cycle in which it arrives from that
+register, and the credit of every other lane one cycle later, from its counter.
+Lanes 3 and 4 need the shortcut because their grants pass the most registers.
+With it their round trip is 6 edges instead of 7, which the 16-cycle read
+needs. The credit registers of the other lanes are too far from the arbiter
+for the same shortcut, and their round trips are short enough without it.
+
+The chain register of an odd lane moves its mask word into bits 511:256. The
+two mask words of a header pair reach the pair's downstream chain register in
+the same cycle, and that register takes its own lane's half and keeps the
+other half from upstream, which merges them into one row. Each 64-bit slice of
+a chain register has its own registered copy of the select, so that no flop
+drives more than 64 multiplexers across the lane.
 
 Lane k's color word j of a tile goes to row 4 + 16k + j of the tile's bank, and
 header row m goes to row m. A bank therefore holds a whole tile (132 rows at
 most) at fixed places, and the AXI writer reads out only the rows in use.
-
-The round trip is longest for lanes 3 and 4, which have the longest grant
-pipeline. To keep it at 6 edges, the arbiter counts a credit in the cycle in
-which it arrives from the lane's credit register, and registers its decision at
-the next edge. The grant pipeline of lanes 3 and 4 then adds 4 registers, the
-last one in the band under the lane, and lanes 0 and 7 have a round trip of 3
-edges.
 
 Staging and bank release
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Staging has two banks, A and B, of 256 rows of 512 bits. Each bank is four
 ``twe_staging_ram`` instances side by side, and SRAM j of a bank holds bits
-128j+127:128j. Tiles use A and B in turn from reset. With single-port SRAMs, a
-bank does one read or one write per cycle.
+128j+127:128j. The four SRAMs of a bank share their enable and address. Tiles
+use A and B in turn from reset. With single-port SRAMs, a bank does one read or
+one write per cycle.
 
-The AXI writer starts on a bank as soon as the drain's last write of the tile is
-in. It reads the 4 header rows, then rows 4 + 16k to 4 + 16k + s_k - 1 of each
-lane in lane order, one row per cycle while W moves.
+The AXI writer starts on a bank in the cycle after the drain's last write of
+the tile lands. It reads the bank region by region, the 4 header rows first
+and then rows 4 + 16k to 4 + 16k + s_k - 1 of each lane in lane order, one row
+per cycle while W moves. It reports the end of each region, and it keeps for
+each bank the number of rows that it still has to read.
 
 The drain may write the next tile into a bank while the writer still reads the
-tile before, which hides the drain's grant-to-write latency at the change of
-bank. A lane's word is granted into a bank only when both of these hold:
+tile before, which hides the drain's 8 cycles from grant to write at the change
+of bank. A word is granted into a bank only when both of these hold:
 
-* the row it lands on has been read for the tile before in that bank, or that
-  tile did not use the row,
-* while the writer reads that bank, the writer's remaining reads of the bank
-  are due to finish before the write lands.
+* The region that the word lands in (the lane's region, or the header rows) has
+  been read completely for the tile before in that bank. A region is marked at
+  its first grant for a tile and freed when the writer reports its end.
+* The writer's remaining reads of the bank, added to the writes already granted
+  into the bank that have not landed yet, are at most 8.
+
+The first rule keeps the data correct, since no row of a region is written
+before the whole region has been read. The second rule keeps the reads ahead of
+the writes. Every write in flight takes one edge of the bank from the reads, so
+it is counted against the 8 cycles. Without that count, a writer held up by AXI
+would lose every edge to a stream of writes into its bank.
 
 In a stream of equal tiles without back-pressure these rules let the drain and
 the writer each move one row per cycle with no gap between tiles. The writer's
 reads can fall behind the schedule that a grant assumed, under AXI
-back-pressure or at the limit of outstanding bursts. A write that then meets a
-read on the same SRAM takes it, and the read waits a cycle, because a word on a merge chain cannot be held while the writer's read
-pipeline can. The first rule keeps the data correct, since the row being
-written has already been read. W can therefore show idle cycles under
-back-pressure and in streams of mixed tiles, but never in a stream of equal
-tiles without back-pressure.
+back-pressure, at the limit of outstanding bursts, or when tiles of different
+sizes follow each other. A write that then meets a read of the same bank takes
+the bank, and the read is issued again in the next cycle, because a word on a
+merge chain cannot be held while the writer's read pipeline can. W can
+therefore show idle cycles under back-pressure and in streams of mixed tiles,
+but never in a stream of equal tiles without back-pressure.
 
 The kit's behavioural model of ``fakeram_256x128`` ORs a write into the old
 contents of the row, and its read output is unknown after an edge without
 ``ce_in``. A staging row is written again every second tile, so simulation uses
-the project's own model of the SRAM with a plain write. The read register in
-staging loads only in the cycle after a read.
+the project's own model of the SRAM with a plain write. The writer's row
+buffer takes the SRAM output only in the cycle after an accepted read.
 
 AXI writer
 ~~~~~~~~~~
 
 The AXI writer sends the block as INCR bursts from the tile's address, as
-Holm-TWE interface, AXI write master, describes. It issues each AW ahead of its
-data and takes AWCACHE, AWPROT and AWQOS from CONTROL for each burst. The AXI
-inputs are registered before they steer the SRAM read pipeline, which keeps
-the 500 ps input budget off the SRAM address path. Because ``axi_wready`` is
-seen a cycle late, a buffer of three rows on W holds the rows that the read
-pipeline has already started and lets W take one row every cycle.
+Holm-TWE interface, AXI write master, describes. It is built for one row per
+cycle on W with the late AXI inputs kept off long paths:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - part
+     - behaviour
+   * - tile intake
+     - The writer takes a finished tile only when it is idle, that is when a
+       command is queued, the tile before has been read and all of its bursts
+       have been split. The first read and the first AW are issued in the cycle
+       in which the tile is taken, because a stream of tiles leaves no spare
+       cycle. A block has at least 36 rows, so the first burst follows from the
+       address alone.
+   * - read pipeline
+     - A row is read while fewer than 3 rows are held between the SRAM and the
+       W register. The row arrives a cycle after the read and goes into a
+       buffer of three clock-gated rows.
+   * - W register
+     - The oldest row moves into the W register when W is free or accepted.
+       The first row of a burst waits until its AW has been accepted.
+       ``axi_wready`` steers only this move and the counts formed ahead of it.
+       Three rows cover the SRAM read and the buffer write before a move frees
+       a place, which keeps W at one row per cycle.
+   * - burst splitter
+     - Splits the block at 16 beats and at 4 KB boundaries from registered
+       state. AWCACHE, AWPROT and AWQOS are taken from CONTROL when a burst is
+       split. At most 16 bursts are outstanding, counted from the split to the
+       response.
+   * - AW register and skid register
+     - A split burst goes to the AW register, or to the skid register while
+       the AW register is held. ``axi_awready`` only chooses between holding
+       the AW register and loading it, from the skid register first.
+   * - responses
+     - ``axi_bvalid`` and ``axi_bresp[1]`` are registered before use. A flag
+       per outstanding burst marks the last burst of a tile, whose response
+       tells the tile sequencer that the tile is done.
 
 Register ring
 ~~~~~~~~~~~~~
@@ -345,11 +442,14 @@ Register ring
 ``twe_ring_node`` runs on ``ring_clk`` at the west end of the band. It passes
 packets for other nodes with a fixed latency and takes its own requests off the
 ring, as Holm-TWE interface, Register ring, describes. For its own request it
-raises a request to ``twe_ring_regs`` on ``clk``, with the address, kind and
-write data held stable, and waits for the acknowledge with the read data and
-status. Request and acknowledge cross through ``twe_sync``. The held buses need
-no synchronizer, because they are stable while the synchronized control moves,
-and their paths are bounded to 1.0 ns.
+raises a request to ``twe_ring_regs`` on ``clk``, with the write flag, address
+and write data held stable, and waits for the acknowledge with the read data
+and status. Request and acknowledge cross through ``twe_sync``. On the first
+cycle of the synchronized request, ``twe_ring_regs`` captures the held request
+word into ``clk`` registers and decodes only that copy, so the crossing of the
+held word is a plain capture from flop to flop. The held buses need no
+synchronizer, because they are stable while the synchronized control moves, and
+their paths are bounded to 1.0 ns.
 
 A node has no slot for an answer between the packets it passes. The ring master
 therefore keeps one request in flight on the whole ring and waits for its
@@ -360,14 +460,14 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through ``twe_reset_sync``,
-two flops with an asynchronous clear that release two edges after the reset pin
-rises. These are the only registers with an asynchronous clear, because the
-ASAP7 scan flops have none, and they stay out of the scan chains. Four
-synchronizers are used:
+two flops with an asynchronous clear whose output rises two edges after the
+reset pin rises. These are the only registers with an asynchronous clear,
+because the ASAP7 scan flops have none, and they stay out of the scan chains.
+Six synchronizers are used:
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 14 16 42
+   :widths: 24 14 16 46
 
    * - synchronizer
      - clock
@@ -378,10 +478,18 @@ synchronizers are used:
      - ``rst_n``
      - the ``clk`` domain, and through one register per lane the lanes'
        synchronous ``rst_n``
+   * - AXI port reset
+     - ``clk``
+     - ``rst_n``
+     - the gates of ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready``
+   * - tile-buffer port reset
+     - ``clk``
+     - ``rst_n``
+     - the gates of ``tb_ready`` and ``tb_flush_ready``
    * - ring reset
      - ``ring_clk``
      - ``ring_rst_n``
-     - the ring node
+     - the ring node and the gate of ``ring_out_valid``
    * - clk reset seen by the ring
      - ``ring_clk``
      - ``rst_n``
@@ -391,12 +499,15 @@ synchronizers are used:
      - ``ring_rst_n``
      - the register side of the handshake
 
-The outputs of the first two gate the top's ports directly. ``tb_ready``,
-``tb_flush_ready``, ``axi_bready``, ``axi_awvalid`` and ``axi_wvalid`` are ANDed
-with the clk reset, and ``ring_out_valid`` with the ring reset. No port can
-then take a transfer while the logic behind it is in reset, even at the edge
-where the reset arrives. A lane is cleared one edge after the top's own
-registers, and the gate holds its ``tb_ready`` low in the meantime.
+The port gates AND each ready and valid with its synchronizer's output, so no
+port can take a transfer while the logic behind it is in reset, even at the edge
+where the reset arrives. The AXI and tile-buffer ports have copies of the
+``clk`` reset that drive nothing but their gates. The main ``clk`` reset fans
+out to the whole domain through a buffer tree, and the copies keep that tree
+off the paths to the pins, which must meet the ports' output budgets. A lane is
+cleared one edge
+after the top's own registers, and the gate holds its ``tb_ready`` low in the
+meantime.
 
 A reset of ``clk`` alone clears all ``clk`` state and drops every tile in flight
 without ``tb_done_valid``. Because the lanes count beats without a tile
@@ -406,22 +517,29 @@ with new commands. The fabric resets the AXI port with ``rst_n`` as well, as
 AXI4 asks of ARESETn, because the bursts in flight are dropped.
 
 A ``clk`` reset can be shorter than a ``ring_clk`` period and fall between two
-``ring_clk`` edges. The third synchronizer has ``rst_n`` itself as its
-asynchronous clear, so a reset of any length sets it. The node then answers its
-own requests with an error until two ``ring_clk`` edges after ``rst_n`` rises.
-A request that is held across a reset of either side is ignored until the other
-side drops it, and it is never performed twice.
+``ring_clk`` edges. The synchronizer that the ring sees it through has
+``rst_n`` itself as its asynchronous clear, so a reset of any length sets it.
+Its output passes one more two-flop synchronizer in the node, and the node
+decides on a request at the edge after the request's last flit. While the
+node's view of the ``clk`` reset is low, it answers its own requests with an
+error. The register side serves no request after a ``clk`` reset until the
+node's view of the reset has been seen low, so a request that the node raised
+before it saw the reset is answered with an error and is never served as
+well. A write answered with an error changes no register. Together this gives
+the error window that Holm-TWE interface, Resets, states edge by edge.
 
-A reset of ``ring_clk`` alone clears the node. The ``clk`` domain, its registers
-and the tile traffic carry on. Holm-TWE interface, Resets, gives what each
-reset looks like at the ports.
+A request that is held across a reset of either side is ignored until the other
+side drops it, and it is never performed twice. A reset of ``ring_clk`` alone
+clears the node. The ``clk`` domain, its registers and the tile traffic carry
+on.
 
 Floorplan
 ---------
 
-The die is a strip about 885 um wide and 145 um high, about 6 to 1, with the
-tile buffer to the north and the L2 fabric port to the south. The lanes stand in
-a row along it.
+The die is a strip of 792.396 um by 128.520 um, 6.2 to 1, with the tile buffer
+to the north and the L2 fabric port to the south. The lanes stand in a row
+along it. The top's rows are 0.27 um high, and the core lies 0.54 um inside the
+die.
 
 .. list-table::
    :header-rows: 1
@@ -431,25 +549,28 @@ a row along it.
      - place and size
      - contents
    * - north row
-     - along the north edge, about 5 um
+     - along the north edge, 20 rows (5.4 um), about 5.9 um with the margin
      - A buffer for every north port, and the reset gates of ``tb_ready``.
    * - lanes
-     - below the north row, 78 um by 116 um each
+     - below the north row, 68.688 um by 98.280 um each
      - ``u_lane0`` to ``u_lane7`` in lane order from west to east. Lanes 4 to
        7 are mirrored (MY), so that the outputs of every lane face the center.
    * - channels
-     - between neighbouring lanes, 10 um at most
-     - Top rows only.
+     - 5.4 um between neighbouring lanes and at both ends
+     - Wires only. A blockage keeps out cells, and the rows there are narrower
+       than the least row width of 5 um and are left out.
    * - center
-     - between lanes 3 and 4, about 200 um
+     - between lanes 3 and 4, 193.16 um wide, beside one 5.4 um channel
      - The SRAMs in the north part. The drain's last selection, the staging
-       write and read registers, the AXI writer, the tile sequencer, the header
-       builder and the registers in the south part, next to the AXI pins.
+       write and read paths, the AXI writer, the tile sequencer and the header
+       builder in the south part, next to the AXI pins.
    * - band
-     - along the south edge under the lanes, about 24 um
-     - The merge chains and their registers, the credit and grant registers,
-       the clock trunk, and the ring node with its synchronizers at the west
-       end.
+     - along the south edge under the lanes, 88 rows (23.76 um), about 24.3 um
+       with the margin
+     - One chain stage under each lane with its credit and grant registers and
+       the lane's reset register, the chain wires, and the clock trunk. The
+       ring node, its synchronizers and the register side of the ring stand at
+       the west end, in the first 27 um east of lane 0's west edge.
 
 .. list-table::
    :header-rows: 1
@@ -470,27 +591,31 @@ a row along it.
 A lane has its ``tb_`` and scan pins on its north edge, and its ``out_``
 pins, ``clk`` and ``rst_n`` on its south edge. The tile-buffer input flops
 therefore sit at the lane's north edge and the output registers at its south
-edge.
+edge. Each north pin of the top stands straight over the lane pin that it
+feeds.
 
 The SRAMs (16.72 um by 84 um, pins on one long edge in M4) stand in the north
-part of the center in their unrotated orientation. From west to east they are
-A0 B0 A1 B1 A2 B2 A3 B3, so bits 128j+127:128j of both banks are neighbours.
-Each pair Aj Bj stands back to back, Aj in R0 with its pins to the west and Bj
-mirrored (MY) with its pins to the east. Every pin edge faces a pin channel.
-The three channels between pairs each serve two pin edges.
+part of the center in their unrotated orientation, from 36.72 um to 120.72 um
+above the die's south edge. From west to east they are A0 B0 A1 B1 A2 B2 A3 B3,
+so bits 128j+127:128j of both banks are neighbours. Each pair Aj Bj stands back
+to back, Aj in R0 with its pins to the west and Bj mirrored (MY) with its pins
+to the east. Every pin edge faces a pin channel of 10.8 um, which soft
+blockages keep free for hold buffers. The three channels between pairs each
+serve two pin edges, and the two outer channels one each.
 
-The lane is routed on M1 to M6 and the top on M1 to M7. M8 and M9 carry power.
-Over the lanes the top has only M7, which runs north to south, so every east to
-west wire of the top runs in the band, the north row or the center.
+Signals are routed on M2 to M6 in the lane and on M2 to M7 at the top, and M1
+serves the cells and the rails. M8 and M9 carry power. Over the lanes the top
+has only M7, which runs north to south, so every east to west wire of the top
+runs in the band, the north row or the center.
 
-Power comes from bumps on a 50 um pitch in two rows across the strip, about
-47 um and 97 um from the south edge, with VDD and VSS alternating along each
-row and between the rows. M8 and M9 carry the top grid from the bumps, and the
-top's M7 straps over the lanes drop onto the lane's M6 strap pins. Inside the
-lane, M5 and M6 straps feed the M1 rails. Their pitch is set by the lane's share
-of the drop and by the tracks that the shifter needs. M5 straps cross the
-SRAMs' M4 supply pins. The IR analysis takes its sources at the bump sites,
-not at every top strap.
+Power comes from bumps on a 50 um pitch in two rows across the strip, 47 um and
+97 um from the south edge, with VDD and VSS alternating along each row and
+between the rows. M8 and M9 carry the top grid from the bumps, and the top's M7
+straps over the lanes drop onto the lane's M6 strap pins. Inside the lane, M5
+straps at a pitch of 2.7 um and M6 straps at 5.4 um feed the M1 and M2 rails.
+At 2.7 um the M5 straps take about a seventh of the M5 tracks and leave the rest
+to the shifter. M5 straps cross the SRAMs' M4 supply pins. The IR analysis takes
+its sources at the bump sites, not at every top strap.
 
 Sizes and margins
 -----------------
@@ -498,35 +623,48 @@ Sizes and margins
 Lane
 ~~~~
 
-The flop count follows from the pipeline. At depth 2 the lane has about 6,150
-flops:
+The lane's registers at depth 3, as synthesized, are:
 
-=================================================  =========
-registers                                            flops
-=================================================  =========
-L1 input register, ``tb_ready`` and beat count       530
-L2, L3 and L4, 512 bits and flags each               1,560
-L5 pending colors, store write register, fill        965
-FIFO, 2 words                                        1,024
-two output word registers                            1,024
-``out_data`` register and valid                      513
-mask assembly, mask register, color count, rows      526
-=================================================  =========
+=============================================================  =====================  =======
+registers                                                      unit                   flops
+=============================================================  =====================  =======
+L1 input register and valid                                    input                  513
+``tb_ready``, beat count, fill position, reserved words        reservation            11
+L2                                                             equality               520
+L3                                                             select                 520
+L4                                                             pair merge             518
+L5 pending colors, store write register, fill                  packer                 965
+FIFO, 3 words, pointers and count                              FIFO                   1,542
+two output word registers, ``out_data`` register, selects      output                 1,541
+mask assembly, mask register, color count, rows                mask                   334
+total                                                                                 6,464
+=============================================================  =====================  =======
 
-=========================  ================  ================================================
-quantity                    value             from
-=========================  ================  ================================================
-flops                       about 6,150       the table above
-other cells                 about 21,850      28,000 cells less the flops
-flop area                   about 2,240 um2   0.3645 um2 per scan flop (``SDFHx1``)
-area of other cells         about 2,190 um2   about 0.1 um2 per cell
-placed cell area            about 4,700 um2   about 6% for clock tree, repair and hold buffers
-outline                     about 9,050 um2   at 52% utilization
-lane                        78 um by 116 um   width from the strip, 430 rows of 0.27 um
-=========================  ================  ================================================
+The outline follows from the synthesized area:
 
-Depth 3 adds about 240 um2 of cells, which at 52% makes the lane about 6 um
-taller. The first synthesis sets the outline.
+=================  ========================  ==================================================
+quantity           value                     from
+=================  ========================  ==================================================
+cells              17,089                    synthesis, 6,464 flops and 10,625 other cells
+cell area          2,891.3 um2               synthesis
+with scan flops    3,363 um2                 0.073 um2 more for each flop
+core               67.608 um by 97.2 um      360 rows, with the width that puts the cells and
+                                             the tap cells at 52%
+die                68.688 um by 98.280 um    0.54 um margin
+placed             54.3%                     port buffers and repair added
+routed             61.2%                     408 clock buffers and about 4,600 hold buffers
+                                             added
+=================  ========================  ==================================================
+
+The lane height of 360 rows sets the strip's shape at about 6 to 1. The plan
+had sized the lane at about 78 um by 116 um for 28,000 cells. The synthesized
+lane has 17,089 cells, with most of its logic in wide AND-OR cells (``AO32x1``
+alone 2,453 at depth 2), and its outline came out at about three quarters of
+the planned area.
+
+Most hold buffers sit on scan links, which run straight from one flop's QN to
+the next flop's SI, and on the ``tb_data`` inputs, which arrive at the mean
+clock arrival with no hold budget.
 
 Strip
 ~~~~~
@@ -539,59 +677,86 @@ Strip
      - sum
      - value
    * - width
-     - 8 lanes of 78 um, 6 channels of at most 10 um, the center
-     - about 885 um
+     - 8 lanes of 68.688 um, 9 channels of 5.4 um, the center, 2 margins of
+       0.54 um
+     - 792.396 um
    * - center
-     - 8 SRAMs of 16.72 um, 2 outer channels of 10 um, 3 inner channels of
-       about 15 um
-     - about 200 um
+     - 8 SRAMs of 16.72 um, 5 pin channels of 10.8 um, 2.7 um at each side
+     - 193.16 um
    * - height
-     - north row 5 um, lane 116 um, band 24 um
-     - about 145 um
+     - band 23.76 um, lane 98.28 um (364 rows), north row 5.4 um, 2 margins of
+       0.54 um
+     - 128.520 um
+
+The strip is smaller than the planned 885 um by 145 um because the lane is.
+The channels between lanes are 5.4 um wide against the limit of 10 um.
 
 A pin edge of an SRAM carries 267 signals. The vertical tracks of M3, M5 and M7
-give 64 tracks per um together, and at 60% use an edge needs about 7 um of
-channel. An inner channel serves two edges and is about 15 um wide. An outer
-channel serves one edge and keeps the gap to the lane, at 10 um.
+give 64 tracks per um together. An inner pin channel of 10.8 um has about 690
+of them for the 534 signals of its two edges, about 77% (an estimate until the
+top is routed). An outer channel serves one edge at about 39%.
 
 The band carries about 560 east to west wires where it is busiest: the 512-bit
 chain, the credit and grant wires of the lanes farther out, the clock trunk,
-the reset and the scan enable. M4 and M6 give 36 tracks per um together, and the
-wires fill 15.4 um of tracks, 64% of a 24 um band. The chain registers take
-about 250 um2 under each lane, about 13% of the band's area there.
+the reset and the scan enable. M4 and M6 give 36 tracks per um together, and
+the wires fill about 15.4 um of tracks, 65% of the band's 23.76 um (an
+estimate until the top is routed). The chain stages take about 530 registers
+and, apart from the end lanes, about 1,040 other cells each.
 
-The north row holds 524 port buffers over each lane, which fill about a tenth of
-its 78 um by 5 um.
+The north row holds 524 port buffers over each lane, which fill about a tenth
+of its 74 um by 5.4 um.
 
 SRAMs and bumps
 ~~~~~~~~~~~~~~~
 
-The eight SRAMs take 16.72 um by 84 um each, 11,240 um2 together, or about 9% of
-the die, and hold 256 Kbit.
+The eight SRAMs take 16.72 um by 84 um each, 11,236 um2 together, or about 11%
+of the die, and hold 256 Kbit.
 
-Along 885 um, a 50 um pitch gives 18 bumps per row, 36 in all, and 18 per rail.
-A lane with its channel spans 88 um and lies under about 3.5 bumps, fewer than
-two per rail. Because the lanes also draw the densest current, the path from
-the bumps to the lanes is the binding case of the IR budget.
+Along 792.4 um, a 50 um pitch gives 15 bumps per row, the first 46.2 um from the
+west edge, 30 in all and 15 per rail. VDD stands at the west end of the south
+row. Each bump feeds the M9 straps of its rail that lie under its 16 um pad,
+which gives 45 feed points. A lane with its channel spans 74.1 um and lies under
+about 3 bumps, about 1.5 per rail. The lanes draw the densest current under
+the fewest bumps, so the path from the bumps to the lanes is the binding case
+of the IR budget.
 
 Scan chains
 ~~~~~~~~~~~
 
-No chain may exceed 1,300 flops. The lane's 5 chains hold at most 6,500 flops.
-At depth 2 the lane's 6,150 flops give chains of about 1,230, a margin of 5%.
-At depth 3 the lane has about 6,660 flops, 160 more than its chains can hold,
-so depth 3 also needs a change that saves flops, such as loading the packer's
-completed word straight into the store. The top has about 7,900 flops on
-``clk`` (4,096 of them in the chain registers) in 7 chains of about 1,130, and
-about 100 on ``ring_clk`` in one chain.
+No chain may exceed 1,300 flops. The reset synchronizers stay out of the
+chains.
+
+==========  =====================  ======================  ================
+level       chains                 flops                   margin
+==========  =====================  ======================  ================
+lane        5 on ``clk``           1,292 to 1,293 each     36 flops in all
+top         7 on ``clk``           1,174 each              882 flops in all
+top         1 on ``ring_clk``      88                      --
+==========  =====================  ======================  ================
+
+The lane's five chains are full. A change that adds more than 36 flops to the
+lane needs a sixth chain, and with it new scan ports on the lane and the top.
 
 Cell counts
 ~~~~~~~~~~~
 
-The lane is about 28,000 cells and the top about 14,000 cells plus the SRAMs,
-about 238,000 cells in all. Port buffers, clock tree and repair cells come on
-top of the synthesized count. Each level's cell limit is twice its estimate,
-as a ceiling.
+The plan estimated each lane at about 28,000 cells and the top at about
+14,000 cells plus the SRAMs, about 238,000 cells in all. The sign-off limits
+set each level's planned count at twice its estimate, 56,000 for the lane and
+28,000 for the top.
+
+========  ==================  ===================================================
+level     synthesized         placed, without tap cells
+========  ==================  ===================================================
+lane      17,089              19,338
+top       22,747 and 8 SRAMs  33,336, with 4,859 port buffers
+encoder   159,459             188,040
+========  ==================  ===================================================
+
+The top is above its estimate because the drain's eight 512-bit chain
+registers, the staging write register and their selections alone take about
+13,900 cells. The routed lane adds its clock tree and hold buffers, and the
+top's own are still to come.
 
 The base cells are LVT. SLVT is allowed on at most 35% of the cells of each
 level, counted by the project's own script.
@@ -605,6 +770,22 @@ The taps are balanced to the lanes' own insertion delay, as the lanes' timing
 views give it, so a lane's flops and the chain register under it see the same
 edge. The SRAM clock pins hang on the register tree of the staging registers,
 not on a tree of their own.
+
+The lane's clock tree is built. The top's tree is in progress, and the top has
+so far been timed with ideal clocks and with the placed lane's views, whose
+clock path is 0.
+
+==================================  ==============================================
+lane clock tree                     as built
+==================================  ==============================================
+buffers                             408 LVT, ``BUFx4`` to ``BUFx12f``, root
+                                    ``BUFx16f``, 7 levels
+skew limit of the builder           20 ps
+insertion in the routed views       169 to 210 ps at SS
+mean arrival at sign-off            202 ps at SS, 149 ps at TT, 120 ps at FF
+skew at sign-off                    7.5 ps
+clock slew at sign-off              24.8 ps at TT, against 60 ps
+==================================  ==============================================
 
 ``ring_clk`` runs at 100 MHz, asynchronous to ``clk``, and clocks only the ring
 node and its synchronizers at the west end of the band. Every crossing between
@@ -649,9 +830,25 @@ The port budgets leave the following inside the design:
      - 3 ns each way at 10 ns
      - about 6.6 ns
 
+The lane is timed alone against port budgets that the top floorplan makes true.
+The run record Lane port budgets derives them.
+
 Hold is checked with 8 ps of uncertainty at the slow and the fast corner. The
 SRAM has a timing view at the typical corner only, so every slack on a path
 through an SRAM is an estimate.
+
+=====================  ================================  ================================
+figure                 lane                              top
+=====================  ================================  ================================
+setup slack at SS      +122.9 ps, routed, at sign-off    +54.6 ps at placement, ideal
+                                                         clocks (estimate)
+hold slack             +21.5 ps at SS, +6.5 ps at FF,    not timed yet
+                       routed, at sign-off
+crossings              --                                761 ps of slack against the
+                                                         1.0 ns bound, at placement
+=====================  ================================  ================================
+
+No flat timing of both levels has been run.
 
 IR drop
 -------
@@ -661,18 +858,19 @@ virus. Static drop scales with current, so at the virus's own power, which is
 what the analysis runs at, the limit is 3% / 1.25 = 2.4%. The lane and the top
 share it, because their drops add:
 
-==============================================  ===========
-part                                             share
-==============================================  ===========
-lane, from its M6 strap pins to its cells        0.5%
-top, from the bumps to the lane pins and its     1.9%
+==============================================  ===========  =============================
+part                                            share        measured
+==============================================  ===========  =============================
+lane, from its M6 strap pins to its cells       0.5%         0.108% on VDD, 0.105% on VSS
+top, from the bumps to the lane pins and its    1.9%         not analysed yet
 own cells
-==============================================  ===========
+==============================================  ===========  =============================
 
 The top takes the larger share because most of the resistance between a bump
 and a lane cell is in the top's lateral path through M9, M8 and M7. Each SRAM
 counts 5 mW. The power virus is the run with the most current with AXI never
-back-pressured, and it is the power workload of both levels.
+back-pressured, and it is the power workload of both levels. The routed lane
+draws 5.85 mW at TT on it.
 
 Test
 ----
@@ -681,7 +879,8 @@ The design has full scan with clock gating. Every functional flop is a scan
 flop with a synchronous reset or none. Clock gates take ``scan_en`` on their
 test enable. The lane has 5 chains, the top 7 chains on ``clk`` and one on
 ``ring_clk``, so no chain crosses a clock domain. Holm-TWE interface, Ports,
-gives the chain numbers. No chain exceeds 1,300 flops.
+gives the chain numbers. The chains are stitched by location in the layout,
+so the RTL ties ``scan_out`` to 0.
 
 The ASAP7 scan flop has only an inverted output (QN), and the chain runs
 through it. A bit shifted through a chain is therefore inverted once per flop,
@@ -692,7 +891,8 @@ Rules from a second reading
 ---------------------------
 
 A second reading of this specification raised five points. Each is settled by
-the rule in the section given.
+the rule in the section given, and Holm-TWE design review gives the runs that
+cover them.
 
 .. list-table::
    :header-rows: 1
@@ -701,12 +901,14 @@ the rule in the section given.
    * - point
      - rule now in force
    * - early bank release against single-port SRAMs
-     - A word is granted into a bank only when its row has been read and the
-       bank's remaining reads finish before it lands. A write takes the SRAM
-       from a read that meets it (Staging and bank release).
+     - A word is granted into a bank only when its region has been read and
+       the bank's remaining reads and the writes in flight into it are at most
+       8. A write takes the bank from a read that meets it (Staging and bank
+       release).
    * - the reservation at the end of a tile with one color per pixel
      - The store is the FIFO and two output word registers, counted by the
-       reservation. L1 has no skid register (Reservation, Store depth).
+       reservation, at depth 3. L1 has no skid register (Reservation, Store
+       depth).
    * - a ``clk`` reset shorter than a ``ring_clk`` period
      - The ring sees it through a reset synchronizer on ``ring_clk`` whose
        asynchronous clear is ``rst_n`` (Resets).

@@ -53,7 +53,7 @@ Compile the files of ``rtl/lane.f`` and ``rtl/top.f``, the simulation models in
 
 .. code-block:: sh
 
-   verilator --binary --timing -j 4 --top holm_twe_tb -f rtl/lane.f -f rtl/top.f \
+   verilator --binary --timing -Wno-fatal -j 4 --top holm_twe_tb -f rtl/lane.f -f rtl/top.f \
        tb/models/*.v -f tb/holm_twe_tb.f
    obj_dir/Vholm_twe_tb +test=random +seed=1 +period_ns=1
 

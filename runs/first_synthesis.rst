@@ -23,9 +23,13 @@ depth  cells   registers  area (um2)   slack (ps)  lane uniform read    top stre
 3      17,089  6,464      2,891.3      27.1        16 cycles            36 and 132
 =====  ======  =========  ===========  ==========  ===================  ====================
 
-Depth 1 reads a uniform tile with an idle drain in 18 cycles, against 16, so it
-is out. Of depths 2 and 3, depth 3 lies nearest the plan's 28,000 cells, and it
-is the choice, and the RTL default is now 3. Each
+The read column was measured by the lane bench of that time, whose drain
+granted each word one edge after its credit. Depth 1 reads a uniform tile in
+18 cycles even so, against 16, and is out. Of depths 2 and 3, depth 3 lies
+nearest the plan's 28,000 cells, and it is the choice, and the RTL default is
+now 3. The later lane bench grants with round trips of up to 6 edges, which the
+interface allows and the top's drain needs for lanes 3 and 4. There depth 2
+reads the tile in 19 cycles and fails, and depth 3 reads it in 16. Each
 step of depth adds one 512-bit word, that is 512 flops and 180 to 210 um2.
 
 Every depth lies far below the planned 28,000 cells. At depth 2 the lane holds

@@ -164,7 +164,7 @@ Not checked
   (``--seed 2``) was clean too, and which windows the two draws share was not
   worked out.
 * The top is still built with the placed lane's views, whose clock tree path
-  is 0, while the routed views carry 178 to 237 ps at SS. Flat timing of both
+  is 0, while the routed views carry 169 to 210 ps at SS. Flat timing of both
   levels has not been run.
 * The chains are traced by connection only. No pattern has been shifted
   through the routed netlist.
