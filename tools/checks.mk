@@ -1,1 +1,197 @@
 # Own check rules
+
+YOSYS ?= yosys
+CHECKS := $(BUILD)/checks
+CHECK_CASES := tests/cases/checks
+LANE_LAYOUT := $(BUILD)/twe_lane
+TOP_LAYOUT_DEF = $(firstword $(wildcard $(BUILD)/holm_twe/final.def) $(BUILD)/holm_twe/4_place.def)
+SLVT_LIMIT := 35
+SIM_OPTIONS = --seed 1 --timescale 1ns/1ps --threads $(THREADS) --build-threads $(THREADS)
+
+# Run a check that must fail on a bad input: name, command, log, verdict line
+# The check must print its own verdict line, so a case that cannot run or compile does not count as caught.
+define expect_failure
+	@mkdir -p $(dir $(3))
+	@if $(2) > $(3) 2>&1; then cat $(3); echo "cases: $(1) passed, but it must fail"; exit 1; fi; \
+	 grep -q -E '$(4)' $(3) || { tail -20 $(3); echo "cases: $(1) stopped without a verdict, see $(3)"; exit 1; }; \
+	 echo "cases: $(1) fails as it must ($$(grep -E '$(4)' $(3) | tail -1))"
+endef
+SCRIPT_FAILURE = ^[a-z]+: FAIL,
+BENCH_FAILURE = ^BENCH FAIL$$
+
+# SLVT share
+.PHONY: check-slvt check-slvt-cases
+check-slvt:
+	@echo "check: SLVT share of the routed lane"
+	@$(PYTHON) scripts/slvt_share.py --design $(LANE_LAYOUT)/final.def --limit $(SLVT_LIMIT)
+	@echo "check: SLVT share of the top with eight lanes, from $(TOP_LAYOUT_DEF)"
+	@$(PYTHON) scripts/slvt_share.py --design $(TOP_LAYOUT_DEF) --block twe_lane=$(LANE_LAYOUT)/final.def --limit $(SLVT_LIMIT)
+
+check-slvt-cases:
+	$(call expect_failure,slvt_over_limit,$(PYTHON) scripts/slvt_share.py --design $(CHECK_CASES)/slvt_over_limit.def,$(CHECKS)/cases/slvt_over_limit.log,$(SCRIPT_FAILURE))
+	$(call expect_failure,slvt_top_over_limit,$(PYTHON) scripts/slvt_share.py --design $(CHECK_CASES)/slvt_top.def --block twe_lane=$(CHECK_CASES)/slvt_over_limit.def,$(CHECKS)/cases/slvt_top_over_limit.log,$(SCRIPT_FAILURE))
+	$(call expect_failure,slvt_unknown_flavour,$(PYTHON) scripts/slvt_share.py --design $(CHECK_CASES)/slvt_unknown_flavour.def,$(CHECKS)/cases/slvt_unknown_flavour.log,$(SCRIPT_FAILURE))
+	$(call expect_failure,slvt_count_short,$(PYTHON) scripts/slvt_share.py --design $(CHECK_CASES)/slvt_count_short.def,$(CHECKS)/cases/slvt_count_short.log,$(SCRIPT_FAILURE))
+
+# IR drop of both levels at 1.25 times the power virus's power
+.PHONY: check-ir check-ir-cases
+check-ir:
+	@echo "check: static IR drop of the lane and the top"
+	@$(PYTHON) scripts/ir_total.py --level twe_lane=$(BUILD)/signoff/twe_lane/report.json \
+	 --level holm_twe=$(BUILD)/signoff/holm_twe/report.json --scale 1.25 --limit 3
+
+check-ir-cases:
+	@for case in over_limit missing_rail unreadable_item not_run; do \
+	   $(MAKE) --no-print-directory ir-case-$$case || exit 1; \
+	 done
+ir-case-%: $(CHECK_CASES)/ir_top_%.json
+	$(call expect_failure,ir_top_$*,$(PYTHON) scripts/ir_total.py --level twe_lane=$(CHECK_CASES)/ir_lane.json --level holm_twe=$(CHECK_CASES)/ir_top_$*.json,$(CHECKS)/cases/ir_top_$*.log,$(SCRIPT_FAILURE))
+
+# Cell models from the kit's Liberty, with the clock gate's model from the benches
+# The Liberty reader leaves out the clock gates, which carry a state table and no function.
+CELL_MODELS := $(CHECKS)/cells/cells.v
+CELL_LIBS = $(foreach vt,LVT RVT SLVT,$(call VT_LIBS,$(vt)))
+$(CELL_MODELS): $(CELL_LIBS)
+	@echo "check: cell models from $(words $(CELL_LIBS)) Liberty files"
+	@mkdir -p $(dir $@)
+	@$(YOSYS) -q -l $(dir $@)models.log -p "$(foreach lib,$(CELL_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.part" \
+	 || { tail -20 $(dir $@)models.log; exit 1; }
+	@mv $@.part $@
+	@echo "check: $$(grep -c '^module' $@) cell models in $@"
+GATE_MODELS = $(CELL_MODELS) tb/models/asap7_icg.v
+
+# Routed lane netlist for simulation, with the chain lengths from the finishing stage's log
+LANE_GATES := $(CHECKS)/lane_gates
+$(LANE_GATES)/netlist.v: $(LANE_LAYOUT)/final.v $(LANE_LAYOUT)/finish.log scripts/scan_netlist.py
+	@$(PYTHON) scripts/scan_netlist.py --netlist $(LANE_LAYOUT)/final.v --log $(LANE_LAYOUT)/finish.log --out $(LANE_GATES)
+
+# Top netlist for simulation, from its latest layout, with its own chains from the placement log
+# The top is not routed yet, so its placed database stands in, with the routed lane in each lane instance.
+TOP_GATES := $(CHECKS)/top_gates
+TOP_SCAN_DB = $(firstword $(wildcard $(BUILD)/holm_twe/final.odb) $(BUILD)/holm_twe/4_place.odb)
+TOP_SCAN_LOG := $(BUILD)/holm_twe/place.log
+$(TOP_GATES)/layout.v: $(TOP_SCAN_DB)
+	@echo "check: netlist of $(TOP_SCAN_DB)"
+	@mkdir -p $(TOP_GATES)
+	@DB=$(TOP_SCAN_DB) NETLIST_OUT=$@ $(LAYPNR) -exit tools/netlist.tcl > $(TOP_GATES)/netlist.log 2>&1 \
+	 || { tail -20 $(TOP_GATES)/netlist.log; exit 1; }
+TOP_CHAIN_OPTIONS = --log $(TOP_SCAN_LOG) --chains 48 --lane-log $(LANE_LAYOUT)/finish.log --lanes 8
+$(TOP_GATES)/netlist.v: $(TOP_GATES)/layout.v $(TOP_SCAN_LOG) $(LANE_LAYOUT)/finish.log scripts/scan_netlist.py
+	@$(PYTHON) scripts/scan_netlist.py --netlist $(TOP_GATES)/layout.v $(TOP_CHAIN_OPTIONS) --out $(TOP_GATES)
+
+# Scan shift through every chain: bench, netlists, folder of chains.f
+define scan_shift
+	@echo "check: scan shift, $(1) on $(2)"
+	@$(POPPY) sim $(GATE_MODELS) $(2) tests/scan/$(1).sv -f $(3)/chains.f \
+	 --top $(1) -nospecify $(SIM_OPTIONS) < /dev/null > $(3)/scan.log 2>&1; \
+	 status=$$?; \
+	 grep -E '^(scan:|BENCH)' $(3)/scan.log; \
+	 if [ $$status -ne 0 ] || ! grep -q 'BENCH PASS' $(3)/scan.log; then \
+	   tail -5 $(3)/scan.log; echo "check: scan shift failed, see $(3)/scan.log"; exit 1; \
+	 fi
+endef
+TOP_SCAN_FILES = tb/models/fakeram_256x128.v $(LANE_GATES)/netlist.v
+
+.PHONY: check-scan-lane check-scan-top check-scan-cases
+check-scan-lane: $(CELL_MODELS) $(LANE_GATES)/netlist.v
+	$(call scan_shift,twe_lane_scan_tb,$(LANE_GATES)/netlist.v,$(LANE_GATES))
+
+check-scan-top: $(CELL_MODELS) $(LANE_GATES)/netlist.v $(TOP_GATES)/netlist.v
+	$(call scan_shift,holm_twe_scan_tb,$(TOP_SCAN_FILES) $(TOP_GATES)/netlist.v,$(TOP_GATES))
+
+# Each fault file changes a copy of a level's netlist
+check-scan-cases: $(CELL_MODELS) $(LANE_GATES)/netlist.v $(TOP_GATES)/layout.v
+	@for fault in $(basename $(notdir $(wildcard $(CHECK_CASES)/scan_*.fault))); do \
+	   $(MAKE) --no-print-directory scan-case-$${fault#scan_} || exit 1; \
+	 done
+scan-case-lane_%: $(CHECK_CASES)/scan_lane_%.fault
+	@$(PYTHON) scripts/scan_netlist.py --netlist $(LANE_LAYOUT)/final.v --log $(LANE_LAYOUT)/finish.log \
+	 --fault $< --out $(CHECKS)/cases/scan_lane_$*
+	$(call expect_failure,scan_lane_$*,$(MAKE) --no-print-directory scan-shift-lane-$*,$(CHECKS)/cases/scan_lane_$*.log,$(BENCH_FAILURE))
+scan-shift-lane-%:
+	$(call scan_shift,twe_lane_scan_tb,$(CHECKS)/cases/scan_lane_$*/netlist.v,$(CHECKS)/cases/scan_lane_$*)
+scan-case-top_%: $(CHECK_CASES)/scan_top_%.fault
+	@$(PYTHON) scripts/scan_netlist.py --netlist $(TOP_GATES)/layout.v $(TOP_CHAIN_OPTIONS) --fault $< --out $(CHECKS)/cases/scan_top_$*
+	$(call expect_failure,scan_top_$*,$(MAKE) --no-print-directory scan-shift-top-$*,$(CHECKS)/cases/scan_top_$*.log,$(BENCH_FAILURE))
+scan-shift-top-%:
+	$(call scan_shift,holm_twe_scan_tb,$(TOP_SCAN_FILES) $(CHECKS)/cases/scan_top_$*/netlist.v,$(CHECKS)/cases/scan_top_$*)
+
+# Control outputs after reset in four states: bench, files, what runs, log
+define xprop_run
+	@echo "check: control outputs after reset, $(1) on $(3)"
+	@$(POPPY) sim $(2) tests/xprop/$(1).sv --top $(1) $(SIM_OPTIONS) < /dev/null > $(4) 2>&1; \
+	 status=$$?; \
+	 grep -E '^(xprop:|BENCH)' $(4); \
+	 if [ $$status -ne 0 ] || ! grep -q 'BENCH PASS' $(4); then \
+	   tail -5 $(4); echo "check: xprop failed, see $(4)"; exit 1; \
+	 fi
+endef
+
+LANE_RTL = -f $(LANE_LIST) tb/models/asap7_icg.v
+TOP_RTL = -f $(LANE_LIST) -f $(TOP_LIST) tb/models/asap7_icg.v tb/models/fakeram_256x128.v
+
+.PHONY: check-xprop check-xprop-cases
+check-xprop: $(CELL_MODELS) $(LANE_GATES)/netlist.v $(TOP_GATES)/netlist.v
+	@mkdir -p $(CHECKS)/xprop
+	$(call xprop_run,twe_lane_xprop_tb,$(LANE_RTL),the lane RTL,$(CHECKS)/xprop/lane_rtl.log)
+	$(call xprop_run,holm_twe_xprop_tb,$(TOP_RTL),the top RTL,$(CHECKS)/xprop/top_rtl.log)
+	$(call xprop_run,twe_lane_xprop_tb,$(GATE_MODELS) $(LANE_GATES)/netlist.v -nospecify,the routed lane netlist,$(CHECKS)/xprop/lane_gates.log)
+	$(call xprop_run,holm_twe_xprop_tb,$(GATE_MODELS) $(TOP_SCAN_FILES) $(TOP_GATES)/netlist.v -nospecify,the top netlist with routed lanes,$(CHECKS)/xprop/top_gates.log)
+
+# The bad case is a patch to one RTL file, applied to a copy that replaces it in the file lists
+XPROP_CASE := $(CHECKS)/cases/xprop_lane_reservation_unreset
+check-xprop-cases:
+	@rm -rf $(XPROP_CASE) && mkdir -p $(XPROP_CASE)
+	@patch -s -o - rtl/lane/twe_lane_reservation.v < $(CHECK_CASES)/xprop_lane_reservation_unreset.patch > $(XPROP_CASE)/twe_lane_reservation.v \
+	 || { echo "cases: the patch no longer applies to rtl/lane/twe_lane_reservation.v"; exit 1; }
+	@sed 's@^rtl/lane/twe_lane_reservation.v$$@$(XPROP_CASE)/twe_lane_reservation.v@' $(LANE_LIST) > $(XPROP_CASE)/lane.f
+	@grep -q '^$(XPROP_CASE)' $(XPROP_CASE)/lane.f || { echo "cases: $(LANE_LIST) no longer lists rtl/lane/twe_lane_reservation.v"; exit 1; }
+	$(call expect_failure,xprop_lane_reservation_unreset on the lane,$(MAKE) --no-print-directory xprop-case-lane,$(XPROP_CASE)/lane.log,$(BENCH_FAILURE))
+	$(call expect_failure,xprop_lane_reservation_unreset on the top,$(MAKE) --no-print-directory xprop-case-top,$(XPROP_CASE)/top.log,$(BENCH_FAILURE))
+.PHONY: xprop-case-lane xprop-case-top
+xprop-case-lane:
+	$(call xprop_run,twe_lane_xprop_tb,-f $(XPROP_CASE)/lane.f tb/models/asap7_icg.v,the lane RTL with the bad patch,$(XPROP_CASE)/lane_sim.log)
+xprop-case-top:
+	$(call xprop_run,holm_twe_xprop_tb,-f $(XPROP_CASE)/lane.f -f $(TOP_LIST) tb/models/asap7_icg.v tb/models/fakeram_256x128.v,the top RTL with the bad patch,$(XPROP_CASE)/top_sim.log)
+
+# Lane latency from the bench runs that print it
+LATENCY_RUNS := latency full_store
+.PHONY: check-latency check-latency-cases
+check-latency:
+	@mkdir -p $(CHECKS)/latency
+	@for run in $(LATENCY_RUNS); do \
+	   echo "check: lane bench run +test=$$run"; \
+	   $(POPPY) sim $(BENCH_LISTS) -f tb/twe_lane_tb.f --top twe_lane_tb --threads $(THREADS) --build-threads $(THREADS) --seed 1 \
+	    +test=$$run +period_ns=1 < /dev/null > $(CHECKS)/latency/$$run.log 2>&1 \
+	   || { tail -5 $(CHECKS)/latency/$$run.log; echo "check: lane bench run +test=$$run failed"; exit 1; }; \
+	 done
+	@$(PYTHON) scripts/check_latency.py $(foreach run,$(LATENCY_RUNS),$(CHECKS)/latency/$(run).log) --limit 7
+
+check-latency-cases:
+	@for case in over_limit no_figure bench_failed unreadable_figure; do \
+	   $(MAKE) --no-print-directory latency-case-$$case || exit 1; \
+	 done
+latency-case-%: $(CHECK_CASES)/latency_%.log
+	$(call expect_failure,latency_$*,$(PYTHON) scripts/check_latency.py $(CHECK_CASES)/latency_$*.log,$(CHECKS)/cases/latency_$*.log,$(SCRIPT_FAILURE))
+
+# Every check on its bad inputs
+.PHONY: check-cases
+check-cases: check-slvt-cases check-ir-cases check-scan-cases check-xprop-cases check-latency-cases
+
+# All own checks, each run to its end, and the summary counts them
+OWN_CHECKS := check-slvt check-ir check-scan-lane check-scan-top check-xprop check-latency check-cases
+.PHONY: own-checks
+own-checks:
+	@mkdir -p $(CHECKS)
+	@rm -f $(CHECKS)/results
+	@for check in $(OWN_CHECKS); do \
+	   echo "own-checks: $$check"; \
+	   start=$$(date +%s); \
+	   if $(MAKE) --no-print-directory $$check; then result=passed; else result=failed; fi; \
+	   echo "own-checks: $$check $$result after $$(( $$(date +%s) - start )) s"; \
+	   echo "$$result $$check" >> $(CHECKS)/results; \
+	 done
+	@passed=$$(grep -c '^passed' $(CHECKS)/results); failed=$$(grep -c '^failed' $(CHECKS)/results); \
+	 grep '^failed' $(CHECKS)/results | sed 's/^/own-checks: /'; \
+	 echo "$$passed passed, $$failed failed"; \
+	 test $$failed -eq 0
