@@ -125,7 +125,8 @@ port                            dir    width   use
 
 Scan chains 5k to 5k+4 belong to lane k, chains 40 to 46 to the top's ``clk``
 registers and chain 47 to the ``ring_clk`` registers. Until the chains are
-stitched, ``scan_out`` is 0.
+stitched, ``scan_out`` is 0. Each scan flop passes its inverted output to the
+next, so a chain of an odd number of flops shifts its pattern out inverted.
 
 Tile-buffer data port
 ~~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,215 @@
+Own checks
+==========
+
+Sign-off covers most targets of Holm-TWE. The project's own checks cover the
+rest: the SLVT share of the cells, the static IR drop of both levels added
+together at 1.25 times the power virus's power, the lane's latency, a scan
+shift through every chain, and a four-state simulation in which no control
+output is unknown after reset. Each check prints its progress as it runs and
+ends with a PASS or FAIL line. A missing file, an unreadable line or a
+missing report section makes it fail. The make rules are in
+``tools/checks.mk``, the scripts in ``scripts/`` and the benches in
+``tests/scan/`` and ``tests/xprop/``. Output goes to ``build/checks/``.
+
+Running the checks
+------------------
+
+You run every check, and every check on its bad inputs, with:
+
+.. code-block:: sh
+
+   make own-checks
+
+It runs each check to its end and closes with a line such as ``5 passed, 1
+failed``. It exits with an error when one check fails. The checks read the
+build as it stands and rebuild nothing, so run ``make final-lane`` and the
+sign-off of both levels first. To keep the output of a trial run apart, give
+another folder with ``CHECKS=FOLDER``.
+
+=====================  =======================================================
+target                 what it checks
+=====================  =======================================================
+``check-slvt``         SLVT share of the routed lane, and of the top with
+                       eight lanes, at most 35% of cells
+``check-ir``           each rail's drop, lane plus top, times 1.25, at most 3%
+``check-scan-lane``    a random pattern shifted through the 5 chains of the
+                       routed lane netlist
+``check-scan-top``     the same through all 48 chains of the top netlist, with
+                       the routed lane netlist in each lane instance
+``check-xprop``        control outputs known after reset, on the lane and top
+                       RTL and on the lane and top netlists
+``check-latency``      tile-buffer beat to ``out_push`` in at most 7 cycles
+``check-cases``        every check fails on each of its bad inputs
+``own-checks``         all of the above, with a count of passed and failed
+=====================  =======================================================
+
+SLVT share
+----------
+
+``scripts/slvt_share.py`` counts the cells of a DEF or netlist by the
+threshold flavour in the master's name (``_SL``, ``_L``, ``_R``) and fails
+when SLVT is above 35% of the cells. Fill, tap and decap cells are left out,
+as are masters that are not kit cells, such as the staging SRAM, which the
+script lists. A kit cell of another flavour, or a COMPONENTS section whose
+count does not match its entries, is a failure. For the top, ``--block
+twe_lane=FILE`` counts the lane's cells once for each lane instance.
+``check-slvt`` reads ``build/twe_lane/final.def``, and the top's
+``final.def`` once it exists, else its ``4_place.def``.
+
+IR drop across the levels
+-------------------------
+
+Sign-off judges each level's static drop at the power virus's own power,
+against the level's share (0.5% in the lane, 1.9% in the top). The drops of
+the two levels add, since the top's grid feeds the lane's pins.
+``scripts/ir_total.py`` reads the ``drop/VDD`` and ``drop/VSS`` items of the
+``ir`` check in ``build/signoff/twe_lane/report.json`` and
+``build/signoff/holm_twe/report.json``, adds the two levels on each rail,
+multiplies by 1.25 and fails above 3%. A missing report, a report in which
+the ``ir`` check did not run, a missing rail or an item it cannot read is a
+failure.
+
+Scan shift
+----------
+
+``tests/scan/twe_lane_scan_tb.sv`` holds ``scan_en`` at 1 and shifts random
+bits into all five chains of the routed lane at 10 ns a cycle, for the
+longest chain plus 256 cycles. After each edge at which a chain's first bit
+can have reached ``scan_out``, it compares the output with the bit shifted in
+one chain length earlier. Every scan flop of the kit has only an inverting
+output, so a chain of an odd number of flops gives the pattern inverted. A
+chain fails on any wrong or unknown bit. ``tests/scan/holm_twe_scan_tb.sv``
+does the same for the 48 chains of the top, with ``clk`` and ``ring_clk``
+driven by one 100 MHz clock.
+
+The chain lengths come from the lines that the layout stages write when they
+stitch or trace the chains, not from the netlist under test. The lane's are
+in ``build/twe_lane/finish.log``, and the top's own chains 40 to 47 in
+``build/holm_twe/place.log``. Chains 5k to 5k+4 of the top run through lane
+k and take the lane's lengths. ``scripts/scan_netlist.py`` reads the lengths,
+checks that the level's own chains add up to the scan flops of its netlist,
+and writes a copy of the netlist without fill and tap cells. The lane's
+netlist is ``build/twe_lane/final.v``. The top is not routed yet, so
+``check-scan-top`` writes the netlist of its placed database
+(``build/holm_twe/4_place.odb``), and it takes ``final.odb`` once that
+exists.
+
+The simulator runs the netlists in four states from unknown flops, with cell
+models that the check writes from the kit's Liberty into
+``build/checks/cells/``. The Liberty reader leaves out the clock gate, so its
+model comes from ``tb/models/asap7_icg.v``, and the staging SRAM's from
+``tb/models/fakeram_256x128.v``.
+
+Control outputs after reset
+---------------------------
+
+``tests/xprop/twe_lane_xprop_tb.sv`` and ``tests/xprop/holm_twe_xprop_tb.sv``
+run in four states from unknown registers. They hold every valid input low
+and every data input unknown, hold the resets low, release them, and sample
+the control outputs from the second edge after the reset ends. The lane bench
+samples ``tb_ready``, ``out_push``, ``out_push_mask`` and ``out_valid`` for 40
+cycles. The top bench samples ``tb_ready``, ``tb_flush_ready``,
+``tb_done_valid``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` for 400
+``clk`` cycles and ``ring_out_valid`` at each ``ring_clk`` edge over the same
+time. Both benches also run on the netlists and models of the scan shift, the
+lane bench on the routed lane and the top bench on the top netlist with a
+routed lane in each lane instance.
+
+Latency
+-------
+
+``check-latency`` runs the lane bench's ``+test=latency`` and
+``+test=full_store`` runs, which print ``FIGURE lane_max_latency``, and
+``scripts/check_latency.py`` fails above 7 cycles. A run that did not end
+with ``BENCH PASS``, or a log without the figure, is a failure. You can also
+give the script the logs of these two runs from ``make bench-lane``.
+
+Bad inputs
+----------
+
+``check-cases`` runs each check on the bad inputs in ``tests/cases/checks/``
+and expects it to fail with its own verdict line. A case that stops without
+a verdict, for example on a compile error, does not count as caught.
+
+==================================  ===========================================
+bad input                           result
+==================================  ===========================================
+``slvt_over_limit.def``             SLVT share 40.00% of 10 cells
+``slvt_top.def``                    two lanes of 40% SLVT, top 36.36% of 22
+                                    cells
+``slvt_unknown_flavour.def``        cell ``BUFx2_ASAP7_75t_SRAM`` has an
+                                    unknown threshold flavour
+``slvt_count_short.def``            COMPONENTS gives 12 cells, the section
+                                    lists 11
+``ir_top_over_limit.json``          VSS (0.38 + 2.05) x 1.25 = 3.04%
+``ir_top_missing_rail.json``        no drop for VSS
+``ir_top_unreadable_item.json``     unreadable ir item ``drop/VSS``
+``ir_top_not_run.json``             the ir check did not run
+``scan_lane_inverted_link.fault``   an inverter before lane scan flop 3000,
+                                    chain 1 wrong in 257 of 257 bits
+``scan_lane_cut_link.fault``        SI of lane scan flop 100 tied low, chain 3
+                                    wrong in 129 of 257 bits
+``scan_lane_short_chain.fault``     lane scan flop 5000 passed by, chain 3
+                                    wrong in 135 of 257 bits
+``scan_top_cut_link.fault``         SI of top scan flop 8000 tied low, chain
+                                    40 wrong in 200 of 376 bits
+``xprop_lane_reservation_unreset``  ``reserved_words`` left out of the reset,
+                                    ``tb_ready`` unknown in 40 of 40 lane
+                                    cycles and 398 of 400 top cycles
+``latency_over_limit.log``          at most 8 cycles
+``latency_no_figure.log``           no ``FIGURE lane_max_latency`` line
+``latency_bench_failed.log``        the bench run failed
+``latency_unreadable_figure.log``   unreadable figure line
+==================================  ===========================================
+
+A fault file names a scan flop by its place among the scan flops of the
+netlist and what to do to it (``invert``, ``tie0``, ``bypass``), and
+``scripts/scan_netlist.py`` applies it to a copy of the routed netlist. The
+xprop case is a patch that a copy of ``rtl/lane/twe_lane_reservation.v``
+takes in place of the original, in both the lane and the top bench.
+
+Last results
+------------
+
+The last ``make own-checks`` read the routed lane in ``build/twe_lane``, its
+sign-off report, and the placed top in ``build/holm_twe``. It ended with ``6
+passed, 1 failed`` in 20 s, and each check took 3 s or less apart from the
+bad cases (10 s).
+
+=====================  ==============================================================
+check                  result
+=====================  ==============================================================
+``check-slvt``         PASS, lane 40 SLVT of 24,701 cells (0.16%), top with eight
+                       lanes 643 of 232,838 (0.28%)
+``check-ir``           FAIL, the top has no sign-off report yet. The lane alone gives
+                       0.1077% on VDD and 0.1051% on VSS, 0.135% and 0.131% at 1.25
+                       times
+``check-scan-lane``    PASS, chain 0 of 1,292 flops kept, chains 1 to 4 of 1,293
+                       inverted, 257 or 258 bits each with none wrong
+``check-scan-top``     PASS, all 48 chains, the top's chains 40 to 46 of 1,174 flops
+                       and chain 47 of 88, none wrong
+``check-xprop``        PASS on the lane RTL, top RTL, routed lane and top netlist.
+                       After reset every ready output is 1 and every valid and done
+                       output is 0
+``check-latency``      PASS, at most 6 cycles in both runs
+``check-cases``        PASS, each of the 18 bad cases fails with its own verdict
+=====================  ==============================================================
+
+Not covered
+-----------
+
+* Flat timing across both levels is not checked here, since it needs the
+  routed top.
+* ``check-ir`` can pass only once the top has a sign-off report with its
+  ``ir`` check. Until then it stands in ``signoff/pending`` as ``ir_total``.
+* The top's scan shift and its netlist simulation use the placed top, whose
+  netlist has no clock tree or hold buffers yet. They need to be run again on
+  the routed top.
+* The simulations have no delays. They show the connections and the
+  inversion of each chain, not hold on the chain links, which sign-off's
+  timing checks in the ``shift`` mode.
+* The scan check does not capture. It shifts only, with ``scan_en`` held at 1
+  throughout.
+* The four-state benches check the control outputs after one reset of both
+  domains together, with the inputs idle. The resets of each domain alone are
+  left to the top testbench.
