@@ -41,6 +41,7 @@ check-floorplan: place-lane
 signoff: place-lane abstract-lane place-top
 	signoff run signoff/twe_lane.toml -j $(THREADS) -D build=$(BUILD)
 	signoff run signoff/holm_twe.toml -j $(THREADS)
+	$(MAKE) --no-print-directory own-checks
 
 # Continuous integration: every step runs, and the summary counts them
 CI_STEPS := tool-versions function-lane function-top place-lane equivalence-lane early-lane early-top check-floorplan
