@@ -71,3 +71,7 @@ pictures: place-lane place-top
 	@mkdir -p doc/images
 	convert $(BUILD)/twe_lane/4_place.png -resize 600x doc/images/twe_lane_placed.png
 	convert $(BUILD)/holm_twe/4_place.png -resize 1600x doc/images/holm_twe_placed.png
+
+.PHONY: pictures-routed
+pictures-routed: final-lane
+	convert $(BUILD)/twe_lane/final.png -resize 500x doc/images/twe_lane_routed.png
