@@ -22,7 +22,7 @@ lane depth 2           4ded243              global placement  136.6      0      
 top                    3429295              global placement  -428.6     -39,602    --      0.092     --     6,638     45,676
 lane depth 3           dd2d3d8              placement         141.3      0          --      --        --     3,568     19,338
 top                    dd2d3d8              placement         54.6       0          --      --        --     5,786     33,352
-lane depth 3           a6b01cb              sign-off          122.9      0          6.5     0         0      3,989     24,701
+lane depth 3           590dde1              sign-off          122.9      0          6.5     0         0      3,989     24,701
 =====================  ===================  ================  =========  =========  ======  ========  =====  ========  ======
 
 Hold is not timed before the clock tree is built, and nothing has been routed
