@@ -111,7 +111,7 @@ $(eval $(call layout_stage,route-lane,twe_lane,route,cts-lane,$(LANE_ENV),$(LANE
 $(eval $(call layout_stage,final-lane,twe_lane,finish,route-lane,$(LANE_ENV),$(LANE_SDC)))
 
 # Views of the routed lane, one session a corner
-# They go to a folder of their own, since the top is still built with the placed lane's views.
+# They go to a folder of their own beside the placed lane's abstract, and the top is built with them.
 views-lane_KEY := $(call hash_text,$(LAYOUT_SETTINGS) $(final-lane_KEY))$(call hash_files,$(FLOW_FILES) $(LANE_SDC))
 $(BUILD)/twe_lane/views.done.$(views-lane_KEY): | final-lane
 	@rm -f $(BUILD)/twe_lane/views.done.*
@@ -125,12 +125,15 @@ $(BUILD)/twe_lane/views.done.$(views-lane_KEY): | final-lane
 .PHONY: views-lane
 views-lane: $(BUILD)/twe_lane/views.done.$(views-lane_KEY)
 
-# The lane's sign-off reads its routed layout, so the lane is rebuilt to its GDS and views first
-signoff: final-lane views-lane
+# Sign-off reads the routed layouts, so both levels are rebuilt to their GDS, and the lane's views, first
+signoff: final-lane views-lane final-top
 
-# Lane abstract and timing views for the top, one session a corner
-LANE_LEF := $(BUILD)/twe_lane/twe_lane.lef
-LANE_LIB := $(BUILD)/twe_lane/twe_lane_SS.lib
+# Lane views that the top reads, from the routed lane
+# The flow reads the slow view and finds the typical and fast ones beside it.
+LANE_LEF := $(BUILD)/twe_lane/views/twe_lane.lef
+LANE_LIB := $(BUILD)/twe_lane/views/twe_lane_SS.lib
+
+# Abstract and timing views of the placed lane, one session a corner, for the early top checks
 abstract-lane_KEY := $(call hash_text,$(LAYOUT_SETTINGS) $(place-lane_KEY))$(call hash_files,$(FLOW_FILES) $(LANE_SDC))
 $(BUILD)/twe_lane/abstract.done.$(abstract-lane_KEY): | place-lane
 	@rm -f $(BUILD)/twe_lane/abstract.done.*
@@ -144,9 +147,30 @@ $(BUILD)/twe_lane/abstract.done.$(abstract-lane_KEY): | place-lane
 .PHONY: abstract-lane
 abstract-lane: $(BUILD)/twe_lane/abstract.done.$(abstract-lane_KEY)
 
-$(eval $(call layout_stage,floorplan-top,holm_twe,floorplan,synth-top abstract-lane,$(TOP_ENV),$(TOP_SDC)))
+# The top's early checks read the same lane views as its layout
+early-top: views-lane
+
+$(eval $(call layout_stage,floorplan-top,holm_twe,floorplan,synth-top views-lane,$(TOP_ENV),$(TOP_SDC)))
 $(eval $(call layout_stage,pdn-top,holm_twe,pdn,floorplan-top,$(TOP_ENV),$(TOP_SDC)))
 $(eval $(call layout_stage,place-top,holm_twe,place,pdn-top,$(TOP_ENV),$(TOP_SDC)))
+$(eval $(call layout_stage,cts-top,holm_twe,cts,place-top,$(TOP_ENV),$(TOP_SDC)))
+$(eval $(call layout_stage,route-top,holm_twe,route,cts-top,$(TOP_ENV),$(TOP_SDC)))
+$(eval $(call layout_stage,final-top,holm_twe,finish,route-top final-lane,$(TOP_ENV) LANE_GDS=$(BUILD)/twe_lane/final.gds,$(TOP_SDC)))
+
+# Hand-off views of the routed top, one session a corner and one for the shift constraints
+views-top_KEY := $(call hash_text,$(LAYOUT_SETTINGS) $(final-top_KEY))$(call hash_files,$(FLOW_FILES) $(TOP_SDC))
+$(BUILD)/holm_twe/views.done.$(views-top_KEY): | final-top
+	@rm -f $(BUILD)/holm_twe/views.done.*
+	@for corner in slow typical fast shift; do \
+	   echo "layout: $$corner views of the routed holm_twe"; \
+	   if [ $$corner = shift ]; then setting="CORNER=slow SIGNOFF_MODE=shift"; else setting="CORNER=$$corner"; fi; \
+	   env $$setting $(TOP_ENV) $(LAYPNR) -exit -threads $(THREADS) flow/top_views.tcl > $(BUILD)/holm_twe/views_$$corner.log 2>&1 \
+	   || { tail -20 $(BUILD)/holm_twe/views_$$corner.log; echo "views of holm_twe failed"; exit 1; }; \
+	   grep -E '^views[:]' $(BUILD)/holm_twe/views_$$corner.log; \
+	 done
+	@touch $@
+.PHONY: views-top
+views-top: $(BUILD)/holm_twe/views.done.$(views-top_KEY)
 
 # Equivalence of the placed lane with its RTL
 # The checker refuses inputs reached through a link or lying in its own folder, so it runs in the real
