@@ -27,7 +27,7 @@ function-top:
 early: early-lane early-top
 early-lane: place-lane
 	signoff run signoff/twe_lane.toml --early $(BUILD)/twe_lane/4_place.def -j $(THREADS)
-early-top: synth-top abstract-lane
+early-top: synth-top views-lane
 	signoff run signoff/holm_twe.toml --early $(TOP_SYNTH)/synth.v -j $(THREADS)
 
 # Floorplan and scan targets of the placed lane, and the check's own bad cases
@@ -38,9 +38,9 @@ check-floorplan: place-lane
 
 # Every level rebuilt and signed off, the lane first
 .PHONY: signoff
-signoff: place-lane abstract-lane place-top
+signoff: final-lane views-lane final-top
 	signoff run signoff/twe_lane.toml -j $(THREADS) -D build=$(BUILD)
-	signoff run signoff/holm_twe.toml -j $(THREADS)
+	signoff run signoff/holm_twe.toml -j $(THREADS) -D build=$(BUILD) -D lane=$(BUILD)
 	$(MAKE) --no-print-directory own-checks
 
 # Continuous integration: every step runs, and the summary counts them

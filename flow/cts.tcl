@@ -3,6 +3,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 source $flow_dir/checks.tcl
+source $flow_dir/top_flow.tcl
 
 set platform $::env(PLATFORM_DIR)
 set level $::env(LEVEL)
@@ -24,12 +25,21 @@ foreach corner {SS FF} {
             read_liberty -corner $corner [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_*.lib*]] 0]
         }
     }
+    if {$level eq "holm_twe"} {
+        read_top_blocks $corner
+    }
 }
 
 # Read the placement and its constraints
 read_db $build/4_place.odb
 read_checked_sdc $::env(SDC)
 set block [ord::get_db_block]
+
+# Take the SRAM clock pins off the clock net of the top
+# The tree builder would put them on a macro tree of their own, clocked well before the registers.
+if {$level eq "holm_twe"} {
+    set ram_clock_pins [detach_ram_clocks]
+}
 
 # Price clock wires on M5
 # The platform's clock value (51 ohm/um) is that of the thin layers, and the tree is routed on M4 to M6.
@@ -48,6 +58,12 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
 report_cts -out_file $build/5_cts_tree.rpt
 puts "cts: tree built after [expr {[clock seconds] - $start_time}] s"
 
+# Hang the SRAMs on the register tree, and give ring_clk a tree if the builder left it bare
+if {$level eq "holm_twe"} {
+    attach_ram_clocks $ram_clock_pins
+    buffer_small_clock ring_clk
+}
+
 # Read the constraints again, so that the port budgets count from the tree's mean arrival
 set ::clock_tree_built 1
 read_checked_sdc $::env(SDC)
@@ -57,6 +73,12 @@ set_propagated_clock [all_clocks]
 # Repair leaves the nets of a port under case analysis alone, but sign-off holds the scan_en tree to the
 # slew limit too. Held at 0, its routed leaves reached 371 ps at the slow corner, over the 320 ps limit.
 unset_case_analysis [get_ports scan_en]
+
+# Clock the registers that miss an output earlier
+if {$level eq "holm_twe"} {
+    estimate_parasitics -placement
+    advance_output_launches 30
+}
 
 # Repair slew, load, setup and hold at both corners
 # The chain links and the tile-buffer inputs take about 4,400 hold buffers, more than the 20% of the
@@ -115,6 +137,11 @@ foreach corner {SS FF} {
         stop_flow "no clock latency reported at the $corner corner"
     }
     puts [format "cts: %s insertion %.1f to %.1f ps, skew %.1f ps with derates" $corner $earliest $latest $skew]
+}
+
+# Report the clock at the lane and SRAM pins
+if {$level eq "holm_twe"} {
+    report_block_clocks
 }
 
 # Report timing at both corners

@@ -9,7 +9,7 @@ set level $::env(LEVEL)
 set build $::env(BUILD)
 set start_time [clock seconds]
 
-# Read the routed lane
+# Read the routed layout
 read_db $build/6_route.odb
 set block [ord::get_db_block]
 
@@ -39,20 +39,29 @@ set faults [check_wiring]
 set antennas [check_antennas -report_file $build/final_antenna.rpt]
 puts "check: $markers router markers, $faults wiring faults and $antennas antenna violations after fill"
 if {$markers > 0 || $faults > 0 || $antennas > 0} {
-    stop_flow "the filled lane has $markers markers, $faults wiring faults and $antennas antenna violations"
+    stop_flow "the filled layout has $markers markers, $faults wiring faults and $antennas antenna violations"
 }
 
 # Count the empty sites left in the rows
+# Blocks stand outside the rows, and the top's rows are cut into pieces around them, so the widths are summed by height.
 set covered {}
 foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
     set cell [$inst getBBox]
     dict incr covered [$cell yMin] [$cell dx]
 }
-set empty_sites 0
+set row_widths {}
 foreach row [$block getRows] {
     set box [$row getBBox]
-    set filled [expr {[dict exists $covered [$box yMin]] ? [dict get $covered [$box yMin]] : 0}]
-    incr empty_sites [expr {([$box dx] - $filled) / [[$row getSite] getWidth]}]
+    dict incr row_widths [$box yMin] [$box dx]
+    set site_width [[$row getSite] getWidth]
+}
+set empty_sites 0
+dict for {y width} $row_widths {
+    set filled [expr {[dict exists $covered $y] ? [dict get $covered $y] : 0}]
+    incr empty_sites [expr {($width - $filled) / $site_width}]
 }
 if {$empty_sites != 0} {
     stop_flow "$empty_sites sites of the rows are left empty"
@@ -74,7 +83,7 @@ proc scan_sinks {net} {
             foreach iterm [$net getITerms] {
                 set inst [$iterm getInst]
                 set pin [[$iterm getMTerm] getName]
-                if {$pin eq "SI"} {
+                if {$pin eq "SI" || ([[$inst getMaster] isBlock] && [string match scan_in* $pin])} {
                     lappend sinks $iterm
                 } elseif {$pin eq "A" && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
                     lappend next [[$inst findITerm Y] getNet]
@@ -88,6 +97,7 @@ proc scan_sinks {net} {
 
 # Trace each scan chain from its input to its output
 # Repair put hold buffers into the chains, so each link is followed through buffers and inverters.
+# A chain that enters a lane goes on from the lane's scan output of the same index.
 set traced {}
 foreach bterm [$block getBTerms] {
     if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} {
@@ -95,6 +105,7 @@ foreach bterm [$block getBTerms] {
     }
     set net [$bterm getNet]
     set length 0
+    set blocks {}
     while 1 {
         set sinks [scan_sinks $net]
         if {[llength $sinks] != 1} {
@@ -105,6 +116,16 @@ foreach bterm [$block getBTerms] {
             break
         }
         set inst [$sink getInst]
+        if {[[$inst getMaster] isBlock]} {
+            set block_pin "[$inst getName]/[[$sink getMTerm] getName]"
+            if {[dict exists $traced $block_pin]} {
+                stop_flow "chain $chain runs through $block_pin a second time"
+            }
+            dict set traced $block_pin $chain
+            lappend blocks [$inst getName]
+            set net [[$inst findITerm [string map {scan_in scan_out} [[$sink getMTerm] getName]]] getNet]
+            continue
+        }
         if {[dict exists $traced [$inst getName]]} {
             stop_flow "chain $chain runs through [$inst getName] a second time"
         }
@@ -115,16 +136,28 @@ foreach bterm [$block getBTerms] {
     if {[$sink getName] ne "scan_out\[$chain\]"} {
         stop_flow "chain $chain ends at [$sink getName]"
     }
-    puts "check: chain $chain runs from scan_in\[$chain\] to scan_out\[$chain\] through $length flops"
+    if {[llength $blocks] > 0} {
+        puts "check: chain $chain runs from scan_in\[$chain\] to scan_out\[$chain\] through $length flops and [join $blocks {, }]"
+    } else {
+        puts "check: chain $chain runs from scan_in\[$chain\] to scan_out\[$chain\] through $length flops"
+    }
 }
 set scan_flops 0
+set block_chains 0
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
         incr scan_flops
     }
+    if {[[$inst getMaster] isBlock]} {
+        foreach iterm [$inst getITerms] {
+            if {[string match scan_in* [[$iterm getMTerm] getName]]} {
+                incr block_chains
+            }
+        }
+    }
 }
-if {[dict size $traced] != $scan_flops} {
-    stop_flow "the chains hold [dict size $traced] of the $scan_flops scan flops"
+if {[dict size $traced] != $scan_flops + $block_chains} {
+    stop_flow "the chains hold [dict size $traced] of the $scan_flops scan flops and $block_chains block chains"
 }
 
 # Write the final database, layout and netlist
@@ -142,6 +175,9 @@ foreach flavor {L R SL} {
     lappend lef_files $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
     lappend gds_files $platform/gds/asap7sc7p5t_28_${flavor}_220121a.gds
 }
+if {$level eq "holm_twe"} {
+    lappend lef_files $platform/lef/fakeram_256x128.lef $::env(LANE_LEF)
+}
 set stream [open $platform/KLayout/asap7.lyt]
 set technology [read $stream]
 close $stream
@@ -153,14 +189,27 @@ set stream [open $build/final.lyt w]
 puts -nonewline $stream $technology
 close $stream
 set merge_script [file normalize $platform/../../util/def2stream.py]
+set streamed $build/final.gds
+if {$level eq "holm_twe"} {
+    # Stream the top with the lane and the SRAMs empty, then put the routed lane's layout in.
+    # The kit has no SRAM layout. The lane's file brings its own copies of the cells, which replace
+    # those of the same name rather than adding their shapes a second time.
+    set ::env(GDS_ALLOW_EMPTY) {^(fakeram_256x128|twe_lane)$}
+    set streamed $build/final_top.gds
+}
 if {[catch {exec klayout -zz -rd design_name=$level -rd in_def=$build/final.def -rd in_files=[join $gds_files] \
-        -rd seal_file= -rd layer_map= -rd tech_file=$build/final.lyt -rd out_file=$build/final.gds \
+        -rd seal_file= -rd layer_map= -rd tech_file=$build/final.lyt -rd out_file=$streamed \
         -r $merge_script >& $build/final_gds.log} message]} {
     stop_flow "streaming failed: $message (see $build/final_gds.log)"
 }
+if {$level eq "holm_twe"} {
+    if {[catch {exec strm2gds --blend-mode=1 $streamed+$::env(LANE_GDS) $build/final.gds >& $build/final_merge.log} message]} {
+        stop_flow "merging the lane layout failed: $message (see $build/final_merge.log)"
+    }
+}
 puts "finish: wrote $build/final.gds"
 
-# Draw the routed lane in a session that draws
+# Draw the routed layout in a session that draws
 set picture {
     set platform $::env(PLATFORM_DIR)
     set build $::env(BUILD)
@@ -168,8 +217,14 @@ set picture {
     foreach flavor {L R SL} {
         read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
     }
+    set width 1200
+    if {$::env(LEVEL) eq "holm_twe"} {
+        read_lef $platform/lef/fakeram_256x128.lef
+        read_lef $::env(LANE_LEF)
+        set width 3000
+    }
     read_def $build/final.def
-    save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build/final.png
+    save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $build/final.png
 }
 set ::env(QT_QPA_PLATFORM) offscreen
 if {[catch {exec openroad -no_init -no_splash -exit << $picture >& $build/final_picture.log} message]} {

@@ -67,7 +67,8 @@ check_supplies
 
 # Write the bump feed points of the top
 # Bumps stand on two rows at the bump pitch, VDD and VSS alternating along each row and between the rows.
-# Each bump feeds the M9 straps of its net under its pad, and those feed points are written for the drop analysis.
+# Each bump feeds the M9 straps of its net along the whole length under its pad, so every strap gets a
+# feed point at each quarter of the pad. One point a strap would crowd a bump's current into the thin M9.
 if {$level eq "holm_twe"} {
     set dbu [$block getDbUnitsPerMicron]
     set die_width [expr {double([[$block getDieArea] dx]) / $dbu}]
@@ -94,9 +95,11 @@ if {$level eq "holm_twe"} {
             set fed 0
             foreach strap [lsort -unique -real [dict get $straps $net_name]] {
                 if {abs($strap - $x) <= $top_bump_pad / 2} {
-                    puts $stream [format "%s,M9,%.3f,%.3f" $net_name $strap $y]
+                    for {set step -2} {$step <= 2} {incr step} {
+                        puts $stream [format "%s,M9,%.3f,%.3f" $net_name $strap [expr {$y + $step * $top_bump_pad / 4}]]
+                        incr points
+                    }
                     incr fed
-                    incr points
                 }
             }
             if {$fed == 0} {

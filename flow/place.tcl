@@ -3,6 +3,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 source $flow_dir/checks.tcl
+source $flow_dir/top_flow.tcl
 source $flow_dir/libraries.tcl
 
 set level $::env(LEVEL)
@@ -103,7 +104,13 @@ if {$level eq "holm_twe"} {
 }
 
 # Place the stitched and buffered netlist for timing
-global_placement -timing_driven -density $density
+# The top's merge chain logic crowds the band under some lanes, so its placement also makes room for the wires.
+if {$level eq "holm_twe"} {
+    set_top_route_adjustments
+    global_placement -timing_driven -routability_driven -density $density
+} else {
+    global_placement -timing_driven -density $density
+}
 puts "place: global placement done after [expr {[clock seconds] - $start_time}] s"
 
 # Free the north strip, the pulled cells and the regions for repair and legalization

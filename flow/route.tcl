@@ -3,6 +3,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 source $flow_dir/checks.tcl
+source $flow_dir/top_flow.tcl
 
 set platform $::env(PLATFORM_DIR)
 set level $::env(LEVEL)
@@ -24,6 +25,9 @@ foreach corner {SS FF} {
             read_liberty -corner $corner [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_*.lib*]] 0]
         }
     }
+    if {$level eq "holm_twe"} {
+        read_top_blocks $corner
+    }
 }
 
 # Read the tree stage and its constraints, and leave scan_en free for repair as at the tree
@@ -44,6 +48,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
 set max_layer [set max_layer_$level]
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
+if {$level eq "holm_twe"} {
+    set_top_route_adjustments
+}
 
 # Route globally and stop on overflow
 if {[catch {global_route -congestion_report_file $build/6_route_congestion.rpt -verbose} message]} {
@@ -88,15 +95,16 @@ proc count_markers {report} {
 set markers [count_markers $build/6_route_drc.rpt]
 set faults [check_wiring]
 puts "route: $markers router markers and $faults wiring faults"
-if {$markers > 0 || $faults > 0} {
-    stop_flow "routing left $markers markers and $faults wiring faults (see $build/6_route_drc.rpt)"
-}
 check_placement
 
-# Write the routed lane before extraction, which drops the router's patches
+# Write the routed layout before extraction, which drops the router's patches
+# A layout with markers is written too, for a look at them, and the stage then stops.
 write_db $build/6_route.odb
 write_def $build/6_route.def
 puts "route: wrote $build/6_route.odb and $build/6_route.def"
+if {$markers > 0 || $faults > 0} {
+    stop_flow "routing left $markers markers and $faults wiring faults (see $build/6_route_drc.rpt)"
+}
 
 # Report timing at both corners on extracted wires
 extract_parasitics -for_timing
