@@ -56,7 +56,9 @@ set top_bump_pitch 50.0
 set top_bump_rows {47.0 97.0}
 set top_bump_pad 16.0
 set top_m8_pitch 12.5
-set top_m9_pitch 12.5
+# At 8 um each net has two M9 straps under every 16 um bump pad. At 12.5 um a VDD pad landed on a
+# single strap, and the top's VDD drop read 3.07% against 1.9% while VSS, fed over two, read 1.79%.
+set top_m9_pitch 8.0
 
 # Scan ports of each clock domain
 set scan_ports_twe_lane {clk {0 1 2 3 4}}

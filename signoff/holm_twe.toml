@@ -23,60 +23,75 @@ lib = { slow = "$lane/twe_lane/views/twe_lane_SS.lib", typical = "$lane/twe_lane
 report = "$lane/signoff/twe_lane/report.json"
 
 # The power virus run is the power workload of both levels, from its fourth tile to its thirteenth
-# The feed points lie on the M9 straps under the bump pads, five to a strap over the pad's length,
-# as the grid stage writes them to bumps.csv.
+# The feed points lie on the M9 straps under the bump pads, five to a strap over the pad's length.
+# The lists below are generated: scripts/power_sources.py copies them from the grid stage's bumps.csv.
 [power]
 workload = "test=power_virus"
 from_ns = "power_virus_from_ns"
 to_ns = "power_virus_to_ns"
 sources.VDD = [
-    ["M9", 46.290, 39.0], ["M9", 46.290, 43.0], ["M9", 46.290, 47.0], ["M9", 46.290, 51.0], ["M9", 46.290, 55.0],
-    ["M9", 146.290, 39.0], ["M9", 146.290, 43.0], ["M9", 146.290, 47.0], ["M9", 146.290, 51.0], ["M9", 146.290, 55.0],
-    ["M9", 246.290, 39.0], ["M9", 246.290, 43.0], ["M9", 246.290, 47.0], ["M9", 246.290, 51.0], ["M9", 246.290, 55.0],
-    ["M9", 346.290, 39.0], ["M9", 346.290, 43.0], ["M9", 346.290, 47.0], ["M9", 346.290, 51.0], ["M9", 346.290, 55.0],
-    ["M9", 446.290, 39.0], ["M9", 446.290, 43.0], ["M9", 446.290, 47.0], ["M9", 446.290, 51.0], ["M9", 446.290, 55.0],
-    ["M9", 546.290, 39.0], ["M9", 546.290, 43.0], ["M9", 546.290, 47.0], ["M9", 546.290, 51.0], ["M9", 546.290, 55.0],
-    ["M9", 646.290, 39.0], ["M9", 646.290, 43.0], ["M9", 646.290, 47.0], ["M9", 646.290, 51.0], ["M9", 646.290, 55.0],
-    ["M9", 746.290, 39.0], ["M9", 746.290, 43.0], ["M9", 746.290, 47.0], ["M9", 746.290, 51.0], ["M9", 746.290, 55.0],
-    ["M9", 96.290, 89.0], ["M9", 96.290, 93.0], ["M9", 96.290, 97.0], ["M9", 96.290, 101.0], ["M9", 96.290, 105.0],
-    ["M9", 196.290, 89.0], ["M9", 196.290, 93.0], ["M9", 196.290, 97.0], ["M9", 196.290, 101.0], ["M9", 196.290, 105.0],
-    ["M9", 296.290, 89.0], ["M9", 296.290, 93.0], ["M9", 296.290, 97.0], ["M9", 296.290, 101.0], ["M9", 296.290, 105.0],
-    ["M9", 396.290, 89.0], ["M9", 396.290, 93.0], ["M9", 396.290, 97.0], ["M9", 396.290, 101.0], ["M9", 396.290, 105.0],
-    ["M9", 496.290, 89.0], ["M9", 496.290, 93.0], ["M9", 496.290, 97.0], ["M9", 496.290, 101.0], ["M9", 496.290, 105.0],
-    ["M9", 596.290, 89.0], ["M9", 596.290, 93.0], ["M9", 596.290, 97.0], ["M9", 596.290, 101.0], ["M9", 596.290, 105.0],
-    ["M9", 696.290, 89.0], ["M9", 696.290, 93.0], ["M9", 696.290, 97.0], ["M9", 696.290, 101.0], ["M9", 696.290, 105.0],
+    ["M9", 38.540, 39.0], ["M9", 38.540, 43.0], ["M9", 38.540, 47.0], ["M9", 38.540, 51.0], ["M9", 38.540, 55.0],
+    ["M9", 46.540, 39.0], ["M9", 46.540, 43.0], ["M9", 46.540, 47.0], ["M9", 46.540, 51.0], ["M9", 46.540, 55.0],
+    ["M9", 142.540, 39.0], ["M9", 142.540, 43.0], ["M9", 142.540, 47.0], ["M9", 142.540, 51.0], ["M9", 142.540, 55.0],
+    ["M9", 150.540, 39.0], ["M9", 150.540, 43.0], ["M9", 150.540, 47.0], ["M9", 150.540, 51.0], ["M9", 150.540, 55.0],
+    ["M9", 238.540, 39.0], ["M9", 238.540, 43.0], ["M9", 238.540, 47.0], ["M9", 238.540, 51.0], ["M9", 238.540, 55.0],
+    ["M9", 246.540, 39.0], ["M9", 246.540, 43.0], ["M9", 246.540, 47.0], ["M9", 246.540, 51.0], ["M9", 246.540, 55.0],
+    ["M9", 342.540, 39.0], ["M9", 342.540, 43.0], ["M9", 342.540, 47.0], ["M9", 342.540, 51.0], ["M9", 342.540, 55.0],
+    ["M9", 350.540, 39.0], ["M9", 350.540, 43.0], ["M9", 350.540, 47.0], ["M9", 350.540, 51.0], ["M9", 350.540, 55.0],
+    ["M9", 438.540, 39.0], ["M9", 438.540, 43.0], ["M9", 438.540, 47.0], ["M9", 438.540, 51.0], ["M9", 438.540, 55.0],
+    ["M9", 446.540, 39.0], ["M9", 446.540, 43.0], ["M9", 446.540, 47.0], ["M9", 446.540, 51.0], ["M9", 446.540, 55.0],
+    ["M9", 542.540, 39.0], ["M9", 542.540, 43.0], ["M9", 542.540, 47.0], ["M9", 542.540, 51.0], ["M9", 542.540, 55.0],
+    ["M9", 550.540, 39.0], ["M9", 550.540, 43.0], ["M9", 550.540, 47.0], ["M9", 550.540, 51.0], ["M9", 550.540, 55.0],
+    ["M9", 638.540, 39.0], ["M9", 638.540, 43.0], ["M9", 638.540, 47.0], ["M9", 638.540, 51.0], ["M9", 638.540, 55.0],
+    ["M9", 646.540, 39.0], ["M9", 646.540, 43.0], ["M9", 646.540, 47.0], ["M9", 646.540, 51.0], ["M9", 646.540, 55.0],
+    ["M9", 742.540, 39.0], ["M9", 742.540, 43.0], ["M9", 742.540, 47.0], ["M9", 742.540, 51.0], ["M9", 742.540, 55.0],
+    ["M9", 750.540, 39.0], ["M9", 750.540, 43.0], ["M9", 750.540, 47.0], ["M9", 750.540, 51.0], ["M9", 750.540, 55.0],
+    ["M9", 94.540, 89.0], ["M9", 94.540, 93.0], ["M9", 94.540, 97.0], ["M9", 94.540, 101.0], ["M9", 94.540, 105.0],
+    ["M9", 102.540, 89.0], ["M9", 102.540, 93.0], ["M9", 102.540, 97.0], ["M9", 102.540, 101.0], ["M9", 102.540, 105.0],
+    ["M9", 190.540, 89.0], ["M9", 190.540, 93.0], ["M9", 190.540, 97.0], ["M9", 190.540, 101.0], ["M9", 190.540, 105.0],
+    ["M9", 198.540, 89.0], ["M9", 198.540, 93.0], ["M9", 198.540, 97.0], ["M9", 198.540, 101.0], ["M9", 198.540, 105.0],
+    ["M9", 294.540, 89.0], ["M9", 294.540, 93.0], ["M9", 294.540, 97.0], ["M9", 294.540, 101.0], ["M9", 294.540, 105.0],
+    ["M9", 302.540, 89.0], ["M9", 302.540, 93.0], ["M9", 302.540, 97.0], ["M9", 302.540, 101.0], ["M9", 302.540, 105.0],
+    ["M9", 390.540, 89.0], ["M9", 390.540, 93.0], ["M9", 390.540, 97.0], ["M9", 390.540, 101.0], ["M9", 390.540, 105.0],
+    ["M9", 398.540, 89.0], ["M9", 398.540, 93.0], ["M9", 398.540, 97.0], ["M9", 398.540, 101.0], ["M9", 398.540, 105.0],
+    ["M9", 494.540, 89.0], ["M9", 494.540, 93.0], ["M9", 494.540, 97.0], ["M9", 494.540, 101.0], ["M9", 494.540, 105.0],
+    ["M9", 502.540, 89.0], ["M9", 502.540, 93.0], ["M9", 502.540, 97.0], ["M9", 502.540, 101.0], ["M9", 502.540, 105.0],
+    ["M9", 590.540, 89.0], ["M9", 590.540, 93.0], ["M9", 590.540, 97.0], ["M9", 590.540, 101.0], ["M9", 590.540, 105.0],
+    ["M9", 598.540, 89.0], ["M9", 598.540, 93.0], ["M9", 598.540, 97.0], ["M9", 598.540, 101.0], ["M9", 598.540, 105.0],
+    ["M9", 694.540, 89.0], ["M9", 694.540, 93.0], ["M9", 694.540, 97.0], ["M9", 694.540, 101.0], ["M9", 694.540, 105.0],
+    ["M9", 702.540, 89.0], ["M9", 702.540, 93.0], ["M9", 702.540, 97.0], ["M9", 702.540, 101.0], ["M9", 702.540, 105.0]
 ]
 sources.VSS = [
-    ["M9", 90.040, 39.0], ["M9", 90.040, 43.0], ["M9", 90.040, 47.0], ["M9", 90.040, 51.0], ["M9", 90.040, 55.0],
-    ["M9", 102.540, 39.0], ["M9", 102.540, 43.0], ["M9", 102.540, 47.0], ["M9", 102.540, 51.0], ["M9", 102.540, 55.0],
-    ["M9", 190.040, 39.0], ["M9", 190.040, 43.0], ["M9", 190.040, 47.0], ["M9", 190.040, 51.0], ["M9", 190.040, 55.0],
+    ["M9", 90.540, 39.0], ["M9", 90.540, 43.0], ["M9", 90.540, 47.0], ["M9", 90.540, 51.0], ["M9", 90.540, 55.0],
+    ["M9", 98.540, 39.0], ["M9", 98.540, 43.0], ["M9", 98.540, 47.0], ["M9", 98.540, 51.0], ["M9", 98.540, 55.0],
+    ["M9", 194.540, 39.0], ["M9", 194.540, 43.0], ["M9", 194.540, 47.0], ["M9", 194.540, 51.0], ["M9", 194.540, 55.0],
     ["M9", 202.540, 39.0], ["M9", 202.540, 43.0], ["M9", 202.540, 47.0], ["M9", 202.540, 51.0], ["M9", 202.540, 55.0],
-    ["M9", 290.040, 39.0], ["M9", 290.040, 43.0], ["M9", 290.040, 47.0], ["M9", 290.040, 51.0], ["M9", 290.040, 55.0],
-    ["M9", 302.540, 39.0], ["M9", 302.540, 43.0], ["M9", 302.540, 47.0], ["M9", 302.540, 51.0], ["M9", 302.540, 55.0],
-    ["M9", 390.040, 39.0], ["M9", 390.040, 43.0], ["M9", 390.040, 47.0], ["M9", 390.040, 51.0], ["M9", 390.040, 55.0],
+    ["M9", 290.540, 39.0], ["M9", 290.540, 43.0], ["M9", 290.540, 47.0], ["M9", 290.540, 51.0], ["M9", 290.540, 55.0],
+    ["M9", 298.540, 39.0], ["M9", 298.540, 43.0], ["M9", 298.540, 47.0], ["M9", 298.540, 51.0], ["M9", 298.540, 55.0],
+    ["M9", 394.540, 39.0], ["M9", 394.540, 43.0], ["M9", 394.540, 47.0], ["M9", 394.540, 51.0], ["M9", 394.540, 55.0],
     ["M9", 402.540, 39.0], ["M9", 402.540, 43.0], ["M9", 402.540, 47.0], ["M9", 402.540, 51.0], ["M9", 402.540, 55.0],
-    ["M9", 490.040, 39.0], ["M9", 490.040, 43.0], ["M9", 490.040, 47.0], ["M9", 490.040, 51.0], ["M9", 490.040, 55.0],
-    ["M9", 502.540, 39.0], ["M9", 502.540, 43.0], ["M9", 502.540, 47.0], ["M9", 502.540, 51.0], ["M9", 502.540, 55.0],
-    ["M9", 590.040, 39.0], ["M9", 590.040, 43.0], ["M9", 590.040, 47.0], ["M9", 590.040, 51.0], ["M9", 590.040, 55.0],
+    ["M9", 490.540, 39.0], ["M9", 490.540, 43.0], ["M9", 490.540, 47.0], ["M9", 490.540, 51.0], ["M9", 490.540, 55.0],
+    ["M9", 498.540, 39.0], ["M9", 498.540, 43.0], ["M9", 498.540, 47.0], ["M9", 498.540, 51.0], ["M9", 498.540, 55.0],
+    ["M9", 594.540, 39.0], ["M9", 594.540, 43.0], ["M9", 594.540, 47.0], ["M9", 594.540, 51.0], ["M9", 594.540, 55.0],
     ["M9", 602.540, 39.0], ["M9", 602.540, 43.0], ["M9", 602.540, 47.0], ["M9", 602.540, 51.0], ["M9", 602.540, 55.0],
-    ["M9", 690.040, 39.0], ["M9", 690.040, 43.0], ["M9", 690.040, 47.0], ["M9", 690.040, 51.0], ["M9", 690.040, 55.0],
-    ["M9", 702.540, 39.0], ["M9", 702.540, 43.0], ["M9", 702.540, 47.0], ["M9", 702.540, 51.0], ["M9", 702.540, 55.0],
-    ["M9", 40.040, 89.0], ["M9", 40.040, 93.0], ["M9", 40.040, 97.0], ["M9", 40.040, 101.0], ["M9", 40.040, 105.0],
-    ["M9", 52.540, 89.0], ["M9", 52.540, 93.0], ["M9", 52.540, 97.0], ["M9", 52.540, 101.0], ["M9", 52.540, 105.0],
-    ["M9", 140.040, 89.0], ["M9", 140.040, 93.0], ["M9", 140.040, 97.0], ["M9", 140.040, 101.0], ["M9", 140.040, 105.0],
-    ["M9", 152.540, 89.0], ["M9", 152.540, 93.0], ["M9", 152.540, 97.0], ["M9", 152.540, 101.0], ["M9", 152.540, 105.0],
-    ["M9", 240.040, 89.0], ["M9", 240.040, 93.0], ["M9", 240.040, 97.0], ["M9", 240.040, 101.0], ["M9", 240.040, 105.0],
-    ["M9", 252.540, 89.0], ["M9", 252.540, 93.0], ["M9", 252.540, 97.0], ["M9", 252.540, 101.0], ["M9", 252.540, 105.0],
-    ["M9", 340.040, 89.0], ["M9", 340.040, 93.0], ["M9", 340.040, 97.0], ["M9", 340.040, 101.0], ["M9", 340.040, 105.0],
-    ["M9", 352.540, 89.0], ["M9", 352.540, 93.0], ["M9", 352.540, 97.0], ["M9", 352.540, 101.0], ["M9", 352.540, 105.0],
-    ["M9", 440.040, 89.0], ["M9", 440.040, 93.0], ["M9", 440.040, 97.0], ["M9", 440.040, 101.0], ["M9", 440.040, 105.0],
-    ["M9", 452.540, 89.0], ["M9", 452.540, 93.0], ["M9", 452.540, 97.0], ["M9", 452.540, 101.0], ["M9", 452.540, 105.0],
-    ["M9", 540.040, 89.0], ["M9", 540.040, 93.0], ["M9", 540.040, 97.0], ["M9", 540.040, 101.0], ["M9", 540.040, 105.0],
-    ["M9", 552.540, 89.0], ["M9", 552.540, 93.0], ["M9", 552.540, 97.0], ["M9", 552.540, 101.0], ["M9", 552.540, 105.0],
-    ["M9", 640.040, 89.0], ["M9", 640.040, 93.0], ["M9", 640.040, 97.0], ["M9", 640.040, 101.0], ["M9", 640.040, 105.0],
-    ["M9", 652.540, 89.0], ["M9", 652.540, 93.0], ["M9", 652.540, 97.0], ["M9", 652.540, 101.0], ["M9", 652.540, 105.0],
-    ["M9", 740.040, 89.0], ["M9", 740.040, 93.0], ["M9", 740.040, 97.0], ["M9", 740.040, 101.0], ["M9", 740.040, 105.0],
-    ["M9", 752.540, 89.0], ["M9", 752.540, 93.0], ["M9", 752.540, 97.0], ["M9", 752.540, 101.0], ["M9", 752.540, 105.0],
+    ["M9", 690.540, 39.0], ["M9", 690.540, 43.0], ["M9", 690.540, 47.0], ["M9", 690.540, 51.0], ["M9", 690.540, 55.0],
+    ["M9", 698.540, 39.0], ["M9", 698.540, 43.0], ["M9", 698.540, 47.0], ["M9", 698.540, 51.0], ["M9", 698.540, 55.0],
+    ["M9", 42.540, 89.0], ["M9", 42.540, 93.0], ["M9", 42.540, 97.0], ["M9", 42.540, 101.0], ["M9", 42.540, 105.0],
+    ["M9", 50.540, 89.0], ["M9", 50.540, 93.0], ["M9", 50.540, 97.0], ["M9", 50.540, 101.0], ["M9", 50.540, 105.0],
+    ["M9", 138.540, 89.0], ["M9", 138.540, 93.0], ["M9", 138.540, 97.0], ["M9", 138.540, 101.0], ["M9", 138.540, 105.0],
+    ["M9", 146.540, 89.0], ["M9", 146.540, 93.0], ["M9", 146.540, 97.0], ["M9", 146.540, 101.0], ["M9", 146.540, 105.0],
+    ["M9", 242.540, 89.0], ["M9", 242.540, 93.0], ["M9", 242.540, 97.0], ["M9", 242.540, 101.0], ["M9", 242.540, 105.0],
+    ["M9", 250.540, 89.0], ["M9", 250.540, 93.0], ["M9", 250.540, 97.0], ["M9", 250.540, 101.0], ["M9", 250.540, 105.0],
+    ["M9", 338.540, 89.0], ["M9", 338.540, 93.0], ["M9", 338.540, 97.0], ["M9", 338.540, 101.0], ["M9", 338.540, 105.0],
+    ["M9", 346.540, 89.0], ["M9", 346.540, 93.0], ["M9", 346.540, 97.0], ["M9", 346.540, 101.0], ["M9", 346.540, 105.0],
+    ["M9", 442.540, 89.0], ["M9", 442.540, 93.0], ["M9", 442.540, 97.0], ["M9", 442.540, 101.0], ["M9", 442.540, 105.0],
+    ["M9", 450.540, 89.0], ["M9", 450.540, 93.0], ["M9", 450.540, 97.0], ["M9", 450.540, 101.0], ["M9", 450.540, 105.0],
+    ["M9", 538.540, 89.0], ["M9", 538.540, 93.0], ["M9", 538.540, 97.0], ["M9", 538.540, 101.0], ["M9", 538.540, 105.0],
+    ["M9", 546.540, 89.0], ["M9", 546.540, 93.0], ["M9", 546.540, 97.0], ["M9", 546.540, 101.0], ["M9", 546.540, 105.0],
+    ["M9", 642.540, 89.0], ["M9", 642.540, 93.0], ["M9", 642.540, 97.0], ["M9", 642.540, 101.0], ["M9", 642.540, 105.0],
+    ["M9", 650.540, 89.0], ["M9", 650.540, 93.0], ["M9", 650.540, 97.0], ["M9", 650.540, 101.0], ["M9", 650.540, 105.0],
+    ["M9", 738.540, 89.0], ["M9", 738.540, 93.0], ["M9", 738.540, 97.0], ["M9", 738.540, 101.0], ["M9", 738.540, 105.0],
+    ["M9", 746.540, 89.0], ["M9", 746.540, 93.0], ["M9", 746.540, 97.0], ["M9", 746.540, 101.0], ["M9", 746.540, 105.0]
 ]
 
 [[mode]]
