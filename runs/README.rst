@@ -23,6 +23,8 @@ top                    3429295              global placement  -428.6     -39,602
 lane depth 3           dd2d3d8              placement         141.3      0          --      --        --     3,568     19,338
 top                    dd2d3d8              placement         54.6       0          --      --        --     5,786     33,352
 lane depth 3           590dde1              sign-off          122.9      0          6.5     0         0      3,989     24,701
+top                    177c3e5              sign-off          51.0       0          10.3    0         0      --        --
+top, M9 at 8 um        8f5928d              power, ir, slack  43.1       0          10.3    0         --     --        --
 =====================  ===================  ================  =========  =========  ======  ========  =====  ========  ======
 
 Hold is not timed before the clock tree is built, and nothing has been routed
@@ -42,6 +44,9 @@ Records
 * ``lane_route.rst``: the lane's clock tree, routing, fill and views.
 * ``lane_signoff.rst``: the lane's sign-off run, SIGNOFF PASS, with its
   figures.
+* ``top_route.rst``: the top's clock tree, routing, fill, views and whole
+  sign-off run.
+* ``top_ir.rst``: the attempts on the top's VDD drop.
 * ``top_placement.rst``: the runs that took the top's placement from -824 ps
   to +55 ps on the six-to-one strip.
 * ``lane_port_budgets.rst``: the lane's port budgets, derived from the top
