@@ -138,8 +138,9 @@ um and 97 um from its south edge, 15 bumps a row. The first bump of each row
 stands 46.198 um from the west edge. VDD and VSS alternate along each row and
 between the rows, with VDD at the west end of the south row, which gives 15
 bumps per rail. Your bump array must place bumps of the right rail at these 30
-sites. Each bump feeds the block's M9 straps of its rail under a 16 um pad, 45
-feed points in all, which the top's power grid step lists beside the layout.
+sites. Each bump feeds the two M9 straps of its rail under its 16 um pad, with
+300 feed points in all, which the top's power grid step lists beside the
+layout.
 
 The block's IR drop is analysed with ideal sources at these feed points, so the
 drop in the package and the bumps comes on top of it. The lane's share of the

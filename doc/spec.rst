@@ -714,8 +714,9 @@ of the die, and hold 256 Kbit.
 
 Along 792.4 um, a 50 um pitch gives 15 bumps per row, the first 46.2 um from the
 west edge, 30 in all and 15 per rail. VDD stands at the west end of the south
-row. Each bump feeds the M9 straps of its rail that lie under its 16 um pad,
-which gives 45 feed points. A lane with its channel spans 74.1 um and lies under
+row. M9 straps of each rail stand 8 um apart, so each bump's 16 um pad covers
+two straps of its rail, and the grid stage lists five feed points on each,
+300 in all. A lane with its channel spans 74.1 um and lies under
 about 3 bumps, about 1.5 per rail. The lanes draw the densest current under
 the fewest bumps, so the path from the bumps to the lanes is the binding case
 of the IR budget.
