@@ -39,11 +39,17 @@ their current 40 um south of the nearest bump row:
    fail drop/VDD: 2.13 % (at most 1.9), 14.9 mV at clkbuf_leaf_13__13510_ (377.19, 6.75)
    pass drop/VSS: 1.8256 % (at most 1.9), 12.8 mV at clkbuf_11_8__f_clk (360.72, 10.8)
 
+A fourth attempt set M8 to 8 um a net and M9 to 2 um, the layer's widest.
+Its routed top met setup by 89.6 ps at SS, but the power virus run failed on
+its final netlist (``tile 1 row 0: W data bits 256+:64 are 60abd82a0c62d217,
+expected 0000000000000000`` at 154 ns), so no drop was read. The failure was
+not analysed in this session, and the attempt was not kept.
+
 Open
 ----
 
-VDD misses by 0.23 points. The next steps are wider M9 straps (2 um is the
-layer's limit), denser M8 straps over the band, and spreading the clock root's
-buffers along the band. Only ``power``, ``ir`` and ``slack`` were run on the
+VDD misses by 0.23 points. The next steps are to find why the fourth
+attempt's netlist failed the power virus run, then wider M9 and denser M8
+straps over the band, and spreading the clock root's buffers along the band. Only ``power``, ``ir`` and ``slack`` were run on the
 attempt 3 grid; the other checks of the whole sign-off ran on the grid of
 attempt 2.
