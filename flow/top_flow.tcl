@@ -25,9 +25,27 @@ proc detach_ram_clocks {} {
     return $pins
 }
 
+# Return the net at the head of the buffer chain that drives a net
+proc tree_source_net {net} {
+    while 1 {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+            return $net
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
 # Hang each SRAM clock pin on the register tree
 # Each SRAM gets a buffer of its own beside its clock pin, driven by the net that feeds the nearest leaf
 # buffer, so that its clock arrives with the registers of that leaf. The pin's 25 fF would slow a leaf.
+# Only leaves whose chain goes back to the SRAM's own clock net qualify, because a leaf behind a clock
+# gate would clock the SRAM only while that gate is enabled.
 proc attach_ram_clocks {pins} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -61,6 +79,9 @@ proc attach_ram_clocks {pins} {
         set nearest ""
         set best 0
         foreach candidate [dict values $leaves] {
+            if {[tree_source_net [[$candidate findITerm A] getNet]] ne $net} {
+                continue
+            }
             lassign [$candidate getLocation] x y
             set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
             if {$nearest eq "" || $distance < $best} {
@@ -69,7 +90,7 @@ proc attach_ram_clocks {pins} {
             }
         }
         if {$nearest eq ""} {
-            stop_flow "no leaf buffer of the clock tree found for [$inst getName]"
+            stop_flow "no leaf buffer on the tree of [$net getName] found for [$inst getName]"
         }
 
         # Drive the pin from the leaf's own input, through a buffer just outside the pin edge
