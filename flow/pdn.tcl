@@ -40,8 +40,10 @@ if {$level eq "twe_lane"} {
     add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $top_m5_pitch -offset 1.5
     add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $top_m6_pitch -offset 1.5
     add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch $top_m7_pitch -offset 1.5
-    add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing [expr {$top_m8_pitch / 2 - 1.6}] -pitch $top_m8_pitch -offset 2.0
-    add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing [expr {$top_m9_pitch / 2 - 1.6}] -pitch $top_m9_pitch -offset 2.0
+    add_pdn_stripe -grid top -layer M8 -width $top_m8_width -spacing [expr {$top_m8_pitch / 2 - $top_m8_width}] \
+        -pitch $top_m8_pitch -offset 2.0
+    add_pdn_stripe -grid top -layer M9 -width $top_m9_width -spacing [expr {$top_m9_pitch / 2 - $top_m9_width}] \
+        -pitch $top_m9_pitch -offset 2.0
     add_pdn_connect -grid top -layers {M1 M2}
     add_pdn_connect -grid top -layers {M2 M5}
     add_pdn_connect -grid top -layers {M5 M6}

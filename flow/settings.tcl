@@ -55,10 +55,14 @@ set top_m7_pitch 5.4
 set top_bump_pitch 50.0
 set top_bump_rows {47.0 97.0}
 set top_bump_pad 16.0
-set top_m8_pitch 12.5
-# At 8 um each net has two M9 straps under every 16 um bump pad. At 12.5 um a VDD pad landed on a
-# single strap, and the top's VDD drop read 3.07% against 1.9% while VSS, fed over two, read 1.79%.
-set top_m9_pitch 8.0
+# The top routes no signal above M7, so M8 and M9 are filled with straps of the layers' widest
+# 2 um at the 1 um spacing that wide straps need. A net then covers a third of each layer, and every
+# 16 um bump pad holds two or three straps of its net. The thin M9 (0.4 ohm a square) carries the
+# south band's current 40 um down from the nearest bump row, which set the top's worst drop.
+set top_m8_width 2.0
+set top_m8_pitch 6.0
+set top_m9_width 2.0
+set top_m9_pitch 6.0
 
 # Scan ports of each clock domain
 set scan_ports_twe_lane {clk {0 1 2 3 4}}

@@ -30,68 +30,88 @@ workload = "test=power_virus"
 from_ns = "power_virus_from_ns"
 to_ns = "power_virus_to_ns"
 sources.VDD = [
-    ["M9", 38.540, 39.0], ["M9", 38.540, 43.0], ["M9", 38.540, 47.0], ["M9", 38.540, 51.0], ["M9", 38.540, 55.0],
-    ["M9", 46.540, 39.0], ["M9", 46.540, 43.0], ["M9", 46.540, 47.0], ["M9", 46.540, 51.0], ["M9", 46.540, 55.0],
-    ["M9", 142.540, 39.0], ["M9", 142.540, 43.0], ["M9", 142.540, 47.0], ["M9", 142.540, 51.0], ["M9", 142.540, 55.0],
-    ["M9", 150.540, 39.0], ["M9", 150.540, 43.0], ["M9", 150.540, 47.0], ["M9", 150.540, 51.0], ["M9", 150.540, 55.0],
-    ["M9", 238.540, 39.0], ["M9", 238.540, 43.0], ["M9", 238.540, 47.0], ["M9", 238.540, 51.0], ["M9", 238.540, 55.0],
-    ["M9", 246.540, 39.0], ["M9", 246.540, 43.0], ["M9", 246.540, 47.0], ["M9", 246.540, 51.0], ["M9", 246.540, 55.0],
-    ["M9", 342.540, 39.0], ["M9", 342.540, 43.0], ["M9", 342.540, 47.0], ["M9", 342.540, 51.0], ["M9", 342.540, 55.0],
-    ["M9", 350.540, 39.0], ["M9", 350.540, 43.0], ["M9", 350.540, 47.0], ["M9", 350.540, 51.0], ["M9", 350.540, 55.0],
-    ["M9", 438.540, 39.0], ["M9", 438.540, 43.0], ["M9", 438.540, 47.0], ["M9", 438.540, 51.0], ["M9", 438.540, 55.0],
-    ["M9", 446.540, 39.0], ["M9", 446.540, 43.0], ["M9", 446.540, 47.0], ["M9", 446.540, 51.0], ["M9", 446.540, 55.0],
-    ["M9", 542.540, 39.0], ["M9", 542.540, 43.0], ["M9", 542.540, 47.0], ["M9", 542.540, 51.0], ["M9", 542.540, 55.0],
-    ["M9", 550.540, 39.0], ["M9", 550.540, 43.0], ["M9", 550.540, 47.0], ["M9", 550.540, 51.0], ["M9", 550.540, 55.0],
-    ["M9", 638.540, 39.0], ["M9", 638.540, 43.0], ["M9", 638.540, 47.0], ["M9", 638.540, 51.0], ["M9", 638.540, 55.0],
-    ["M9", 646.540, 39.0], ["M9", 646.540, 43.0], ["M9", 646.540, 47.0], ["M9", 646.540, 51.0], ["M9", 646.540, 55.0],
-    ["M9", 742.540, 39.0], ["M9", 742.540, 43.0], ["M9", 742.540, 47.0], ["M9", 742.540, 51.0], ["M9", 742.540, 55.0],
-    ["M9", 750.540, 39.0], ["M9", 750.540, 43.0], ["M9", 750.540, 47.0], ["M9", 750.540, 51.0], ["M9", 750.540, 55.0],
-    ["M9", 94.540, 89.0], ["M9", 94.540, 93.0], ["M9", 94.540, 97.0], ["M9", 94.540, 101.0], ["M9", 94.540, 105.0],
-    ["M9", 102.540, 89.0], ["M9", 102.540, 93.0], ["M9", 102.540, 97.0], ["M9", 102.540, 101.0], ["M9", 102.540, 105.0],
-    ["M9", 190.540, 89.0], ["M9", 190.540, 93.0], ["M9", 190.540, 97.0], ["M9", 190.540, 101.0], ["M9", 190.540, 105.0],
-    ["M9", 198.540, 89.0], ["M9", 198.540, 93.0], ["M9", 198.540, 97.0], ["M9", 198.540, 101.0], ["M9", 198.540, 105.0],
-    ["M9", 294.540, 89.0], ["M9", 294.540, 93.0], ["M9", 294.540, 97.0], ["M9", 294.540, 101.0], ["M9", 294.540, 105.0],
-    ["M9", 302.540, 89.0], ["M9", 302.540, 93.0], ["M9", 302.540, 97.0], ["M9", 302.540, 101.0], ["M9", 302.540, 105.0],
-    ["M9", 390.540, 89.0], ["M9", 390.540, 93.0], ["M9", 390.540, 97.0], ["M9", 390.540, 101.0], ["M9", 390.540, 105.0],
-    ["M9", 398.540, 89.0], ["M9", 398.540, 93.0], ["M9", 398.540, 97.0], ["M9", 398.540, 101.0], ["M9", 398.540, 105.0],
-    ["M9", 494.540, 89.0], ["M9", 494.540, 93.0], ["M9", 494.540, 97.0], ["M9", 494.540, 101.0], ["M9", 494.540, 105.0],
-    ["M9", 502.540, 89.0], ["M9", 502.540, 93.0], ["M9", 502.540, 97.0], ["M9", 502.540, 101.0], ["M9", 502.540, 105.0],
-    ["M9", 590.540, 89.0], ["M9", 590.540, 93.0], ["M9", 590.540, 97.0], ["M9", 590.540, 101.0], ["M9", 590.540, 105.0],
-    ["M9", 598.540, 89.0], ["M9", 598.540, 93.0], ["M9", 598.540, 97.0], ["M9", 598.540, 101.0], ["M9", 598.540, 105.0],
-    ["M9", 694.540, 89.0], ["M9", 694.540, 93.0], ["M9", 694.540, 97.0], ["M9", 694.540, 101.0], ["M9", 694.540, 105.0],
-    ["M9", 702.540, 89.0], ["M9", 702.540, 93.0], ["M9", 702.540, 97.0], ["M9", 702.540, 101.0], ["M9", 702.540, 105.0]
+    ["M9", 41.540, 39.0], ["M9", 41.540, 43.0], ["M9", 41.540, 47.0], ["M9", 41.540, 51.0], ["M9", 41.540, 55.0],
+    ["M9", 47.540, 39.0], ["M9", 47.540, 43.0], ["M9", 47.540, 47.0], ["M9", 47.540, 51.0], ["M9", 47.540, 55.0],
+    ["M9", 53.540, 39.0], ["M9", 53.540, 43.0], ["M9", 53.540, 47.0], ["M9", 53.540, 51.0], ["M9", 53.540, 55.0],
+    ["M9", 143.540, 39.0], ["M9", 143.540, 43.0], ["M9", 143.540, 47.0], ["M9", 143.540, 51.0], ["M9", 143.540, 55.0],
+    ["M9", 149.540, 39.0], ["M9", 149.540, 43.0], ["M9", 149.540, 47.0], ["M9", 149.540, 51.0], ["M9", 149.540, 55.0],
+    ["M9", 239.540, 39.0], ["M9", 239.540, 43.0], ["M9", 239.540, 47.0], ["M9", 239.540, 51.0], ["M9", 239.540, 55.0],
+    ["M9", 245.540, 39.0], ["M9", 245.540, 43.0], ["M9", 245.540, 47.0], ["M9", 245.540, 51.0], ["M9", 245.540, 55.0],
+    ["M9", 251.540, 39.0], ["M9", 251.540, 43.0], ["M9", 251.540, 47.0], ["M9", 251.540, 51.0], ["M9", 251.540, 55.0],
+    ["M9", 341.540, 39.0], ["M9", 341.540, 43.0], ["M9", 341.540, 47.0], ["M9", 341.540, 51.0], ["M9", 341.540, 55.0],
+    ["M9", 347.540, 39.0], ["M9", 347.540, 43.0], ["M9", 347.540, 47.0], ["M9", 347.540, 51.0], ["M9", 347.540, 55.0],
+    ["M9", 353.540, 39.0], ["M9", 353.540, 43.0], ["M9", 353.540, 47.0], ["M9", 353.540, 51.0], ["M9", 353.540, 55.0],
+    ["M9", 443.540, 39.0], ["M9", 443.540, 43.0], ["M9", 443.540, 47.0], ["M9", 443.540, 51.0], ["M9", 443.540, 55.0],
+    ["M9", 449.540, 39.0], ["M9", 449.540, 43.0], ["M9", 449.540, 47.0], ["M9", 449.540, 51.0], ["M9", 449.540, 55.0],
+    ["M9", 539.540, 39.0], ["M9", 539.540, 43.0], ["M9", 539.540, 47.0], ["M9", 539.540, 51.0], ["M9", 539.540, 55.0],
+    ["M9", 545.540, 39.0], ["M9", 545.540, 43.0], ["M9", 545.540, 47.0], ["M9", 545.540, 51.0], ["M9", 545.540, 55.0],
+    ["M9", 551.540, 39.0], ["M9", 551.540, 43.0], ["M9", 551.540, 47.0], ["M9", 551.540, 51.0], ["M9", 551.540, 55.0],
+    ["M9", 641.540, 39.0], ["M9", 641.540, 43.0], ["M9", 641.540, 47.0], ["M9", 641.540, 51.0], ["M9", 641.540, 55.0],
+    ["M9", 647.540, 39.0], ["M9", 647.540, 43.0], ["M9", 647.540, 47.0], ["M9", 647.540, 51.0], ["M9", 647.540, 55.0],
+    ["M9", 653.540, 39.0], ["M9", 653.540, 43.0], ["M9", 653.540, 47.0], ["M9", 653.540, 51.0], ["M9", 653.540, 55.0],
+    ["M9", 743.540, 39.0], ["M9", 743.540, 43.0], ["M9", 743.540, 47.0], ["M9", 743.540, 51.0], ["M9", 743.540, 55.0],
+    ["M9", 749.540, 39.0], ["M9", 749.540, 43.0], ["M9", 749.540, 47.0], ["M9", 749.540, 51.0], ["M9", 749.540, 55.0],
+    ["M9", 89.540, 89.0], ["M9", 89.540, 93.0], ["M9", 89.540, 97.0], ["M9", 89.540, 101.0], ["M9", 89.540, 105.0],
+    ["M9", 95.540, 89.0], ["M9", 95.540, 93.0], ["M9", 95.540, 97.0], ["M9", 95.540, 101.0], ["M9", 95.540, 105.0],
+    ["M9", 101.540, 89.0], ["M9", 101.540, 93.0], ["M9", 101.540, 97.0], ["M9", 101.540, 101.0], ["M9", 101.540, 105.0],
+    ["M9", 191.540, 89.0], ["M9", 191.540, 93.0], ["M9", 191.540, 97.0], ["M9", 191.540, 101.0], ["M9", 191.540, 105.0],
+    ["M9", 197.540, 89.0], ["M9", 197.540, 93.0], ["M9", 197.540, 97.0], ["M9", 197.540, 101.0], ["M9", 197.540, 105.0],
+    ["M9", 203.540, 89.0], ["M9", 203.540, 93.0], ["M9", 203.540, 97.0], ["M9", 203.540, 101.0], ["M9", 203.540, 105.0],
+    ["M9", 293.540, 89.0], ["M9", 293.540, 93.0], ["M9", 293.540, 97.0], ["M9", 293.540, 101.0], ["M9", 293.540, 105.0],
+    ["M9", 299.540, 89.0], ["M9", 299.540, 93.0], ["M9", 299.540, 97.0], ["M9", 299.540, 101.0], ["M9", 299.540, 105.0],
+    ["M9", 389.540, 89.0], ["M9", 389.540, 93.0], ["M9", 389.540, 97.0], ["M9", 389.540, 101.0], ["M9", 389.540, 105.0],
+    ["M9", 395.540, 89.0], ["M9", 395.540, 93.0], ["M9", 395.540, 97.0], ["M9", 395.540, 101.0], ["M9", 395.540, 105.0],
+    ["M9", 401.540, 89.0], ["M9", 401.540, 93.0], ["M9", 401.540, 97.0], ["M9", 401.540, 101.0], ["M9", 401.540, 105.0],
+    ["M9", 491.540, 89.0], ["M9", 491.540, 93.0], ["M9", 491.540, 97.0], ["M9", 491.540, 101.0], ["M9", 491.540, 105.0],
+    ["M9", 497.540, 89.0], ["M9", 497.540, 93.0], ["M9", 497.540, 97.0], ["M9", 497.540, 101.0], ["M9", 497.540, 105.0],
+    ["M9", 503.540, 89.0], ["M9", 503.540, 93.0], ["M9", 503.540, 97.0], ["M9", 503.540, 101.0], ["M9", 503.540, 105.0],
+    ["M9", 593.540, 89.0], ["M9", 593.540, 93.0], ["M9", 593.540, 97.0], ["M9", 593.540, 101.0], ["M9", 593.540, 105.0],
+    ["M9", 599.540, 89.0], ["M9", 599.540, 93.0], ["M9", 599.540, 97.0], ["M9", 599.540, 101.0], ["M9", 599.540, 105.0],
+    ["M9", 689.540, 89.0], ["M9", 689.540, 93.0], ["M9", 689.540, 97.0], ["M9", 689.540, 101.0], ["M9", 689.540, 105.0],
+    ["M9", 695.540, 89.0], ["M9", 695.540, 93.0], ["M9", 695.540, 97.0], ["M9", 695.540, 101.0], ["M9", 695.540, 105.0],
+    ["M9", 701.540, 89.0], ["M9", 701.540, 93.0], ["M9", 701.540, 97.0], ["M9", 701.540, 101.0], ["M9", 701.540, 105.0]
 ]
 sources.VSS = [
-    ["M9", 90.540, 39.0], ["M9", 90.540, 43.0], ["M9", 90.540, 47.0], ["M9", 90.540, 51.0], ["M9", 90.540, 55.0],
+    ["M9", 92.540, 39.0], ["M9", 92.540, 43.0], ["M9", 92.540, 47.0], ["M9", 92.540, 51.0], ["M9", 92.540, 55.0],
     ["M9", 98.540, 39.0], ["M9", 98.540, 43.0], ["M9", 98.540, 47.0], ["M9", 98.540, 51.0], ["M9", 98.540, 55.0],
+    ["M9", 188.540, 39.0], ["M9", 188.540, 43.0], ["M9", 188.540, 47.0], ["M9", 188.540, 51.0], ["M9", 188.540, 55.0],
     ["M9", 194.540, 39.0], ["M9", 194.540, 43.0], ["M9", 194.540, 47.0], ["M9", 194.540, 51.0], ["M9", 194.540, 55.0],
-    ["M9", 202.540, 39.0], ["M9", 202.540, 43.0], ["M9", 202.540, 47.0], ["M9", 202.540, 51.0], ["M9", 202.540, 55.0],
+    ["M9", 200.540, 39.0], ["M9", 200.540, 43.0], ["M9", 200.540, 47.0], ["M9", 200.540, 51.0], ["M9", 200.540, 55.0],
     ["M9", 290.540, 39.0], ["M9", 290.540, 43.0], ["M9", 290.540, 47.0], ["M9", 290.540, 51.0], ["M9", 290.540, 55.0],
-    ["M9", 298.540, 39.0], ["M9", 298.540, 43.0], ["M9", 298.540, 47.0], ["M9", 298.540, 51.0], ["M9", 298.540, 55.0],
-    ["M9", 394.540, 39.0], ["M9", 394.540, 43.0], ["M9", 394.540, 47.0], ["M9", 394.540, 51.0], ["M9", 394.540, 55.0],
-    ["M9", 402.540, 39.0], ["M9", 402.540, 43.0], ["M9", 402.540, 47.0], ["M9", 402.540, 51.0], ["M9", 402.540, 55.0],
-    ["M9", 490.540, 39.0], ["M9", 490.540, 43.0], ["M9", 490.540, 47.0], ["M9", 490.540, 51.0], ["M9", 490.540, 55.0],
-    ["M9", 498.540, 39.0], ["M9", 498.540, 43.0], ["M9", 498.540, 47.0], ["M9", 498.540, 51.0], ["M9", 498.540, 55.0],
-    ["M9", 594.540, 39.0], ["M9", 594.540, 43.0], ["M9", 594.540, 47.0], ["M9", 594.540, 51.0], ["M9", 594.540, 55.0],
+    ["M9", 296.540, 39.0], ["M9", 296.540, 43.0], ["M9", 296.540, 47.0], ["M9", 296.540, 51.0], ["M9", 296.540, 55.0],
+    ["M9", 302.540, 39.0], ["M9", 302.540, 43.0], ["M9", 302.540, 47.0], ["M9", 302.540, 51.0], ["M9", 302.540, 55.0],
+    ["M9", 392.540, 39.0], ["M9", 392.540, 43.0], ["M9", 392.540, 47.0], ["M9", 392.540, 51.0], ["M9", 392.540, 55.0],
+    ["M9", 398.540, 39.0], ["M9", 398.540, 43.0], ["M9", 398.540, 47.0], ["M9", 398.540, 51.0], ["M9", 398.540, 55.0],
+    ["M9", 488.540, 39.0], ["M9", 488.540, 43.0], ["M9", 488.540, 47.0], ["M9", 488.540, 51.0], ["M9", 488.540, 55.0],
+    ["M9", 494.540, 39.0], ["M9", 494.540, 43.0], ["M9", 494.540, 47.0], ["M9", 494.540, 51.0], ["M9", 494.540, 55.0],
+    ["M9", 500.540, 39.0], ["M9", 500.540, 43.0], ["M9", 500.540, 47.0], ["M9", 500.540, 51.0], ["M9", 500.540, 55.0],
+    ["M9", 590.540, 39.0], ["M9", 590.540, 43.0], ["M9", 590.540, 47.0], ["M9", 590.540, 51.0], ["M9", 590.540, 55.0],
+    ["M9", 596.540, 39.0], ["M9", 596.540, 43.0], ["M9", 596.540, 47.0], ["M9", 596.540, 51.0], ["M9", 596.540, 55.0],
     ["M9", 602.540, 39.0], ["M9", 602.540, 43.0], ["M9", 602.540, 47.0], ["M9", 602.540, 51.0], ["M9", 602.540, 55.0],
-    ["M9", 690.540, 39.0], ["M9", 690.540, 43.0], ["M9", 690.540, 47.0], ["M9", 690.540, 51.0], ["M9", 690.540, 55.0],
+    ["M9", 692.540, 39.0], ["M9", 692.540, 43.0], ["M9", 692.540, 47.0], ["M9", 692.540, 51.0], ["M9", 692.540, 55.0],
     ["M9", 698.540, 39.0], ["M9", 698.540, 43.0], ["M9", 698.540, 47.0], ["M9", 698.540, 51.0], ["M9", 698.540, 55.0],
-    ["M9", 42.540, 89.0], ["M9", 42.540, 93.0], ["M9", 42.540, 97.0], ["M9", 42.540, 101.0], ["M9", 42.540, 105.0],
+    ["M9", 38.540, 89.0], ["M9", 38.540, 93.0], ["M9", 38.540, 97.0], ["M9", 38.540, 101.0], ["M9", 38.540, 105.0],
+    ["M9", 44.540, 89.0], ["M9", 44.540, 93.0], ["M9", 44.540, 97.0], ["M9", 44.540, 101.0], ["M9", 44.540, 105.0],
     ["M9", 50.540, 89.0], ["M9", 50.540, 93.0], ["M9", 50.540, 97.0], ["M9", 50.540, 101.0], ["M9", 50.540, 105.0],
-    ["M9", 138.540, 89.0], ["M9", 138.540, 93.0], ["M9", 138.540, 97.0], ["M9", 138.540, 101.0], ["M9", 138.540, 105.0],
+    ["M9", 140.540, 89.0], ["M9", 140.540, 93.0], ["M9", 140.540, 97.0], ["M9", 140.540, 101.0], ["M9", 140.540, 105.0],
     ["M9", 146.540, 89.0], ["M9", 146.540, 93.0], ["M9", 146.540, 97.0], ["M9", 146.540, 101.0], ["M9", 146.540, 105.0],
+    ["M9", 152.540, 89.0], ["M9", 152.540, 93.0], ["M9", 152.540, 97.0], ["M9", 152.540, 101.0], ["M9", 152.540, 105.0],
     ["M9", 242.540, 89.0], ["M9", 242.540, 93.0], ["M9", 242.540, 97.0], ["M9", 242.540, 101.0], ["M9", 242.540, 105.0],
-    ["M9", 250.540, 89.0], ["M9", 250.540, 93.0], ["M9", 250.540, 97.0], ["M9", 250.540, 101.0], ["M9", 250.540, 105.0],
+    ["M9", 248.540, 89.0], ["M9", 248.540, 93.0], ["M9", 248.540, 97.0], ["M9", 248.540, 101.0], ["M9", 248.540, 105.0],
     ["M9", 338.540, 89.0], ["M9", 338.540, 93.0], ["M9", 338.540, 97.0], ["M9", 338.540, 101.0], ["M9", 338.540, 105.0],
-    ["M9", 346.540, 89.0], ["M9", 346.540, 93.0], ["M9", 346.540, 97.0], ["M9", 346.540, 101.0], ["M9", 346.540, 105.0],
-    ["M9", 442.540, 89.0], ["M9", 442.540, 93.0], ["M9", 442.540, 97.0], ["M9", 442.540, 101.0], ["M9", 442.540, 105.0],
-    ["M9", 450.540, 89.0], ["M9", 450.540, 93.0], ["M9", 450.540, 97.0], ["M9", 450.540, 101.0], ["M9", 450.540, 105.0],
-    ["M9", 538.540, 89.0], ["M9", 538.540, 93.0], ["M9", 538.540, 97.0], ["M9", 538.540, 101.0], ["M9", 538.540, 105.0],
-    ["M9", 546.540, 89.0], ["M9", 546.540, 93.0], ["M9", 546.540, 97.0], ["M9", 546.540, 101.0], ["M9", 546.540, 105.0],
-    ["M9", 642.540, 89.0], ["M9", 642.540, 93.0], ["M9", 642.540, 97.0], ["M9", 642.540, 101.0], ["M9", 642.540, 105.0],
+    ["M9", 344.540, 89.0], ["M9", 344.540, 93.0], ["M9", 344.540, 97.0], ["M9", 344.540, 101.0], ["M9", 344.540, 105.0],
+    ["M9", 350.540, 89.0], ["M9", 350.540, 93.0], ["M9", 350.540, 97.0], ["M9", 350.540, 101.0], ["M9", 350.540, 105.0],
+    ["M9", 440.540, 89.0], ["M9", 440.540, 93.0], ["M9", 440.540, 97.0], ["M9", 440.540, 101.0], ["M9", 440.540, 105.0],
+    ["M9", 446.540, 89.0], ["M9", 446.540, 93.0], ["M9", 446.540, 97.0], ["M9", 446.540, 101.0], ["M9", 446.540, 105.0],
+    ["M9", 452.540, 89.0], ["M9", 452.540, 93.0], ["M9", 452.540, 97.0], ["M9", 452.540, 101.0], ["M9", 452.540, 105.0],
+    ["M9", 542.540, 89.0], ["M9", 542.540, 93.0], ["M9", 542.540, 97.0], ["M9", 542.540, 101.0], ["M9", 542.540, 105.0],
+    ["M9", 548.540, 89.0], ["M9", 548.540, 93.0], ["M9", 548.540, 97.0], ["M9", 548.540, 101.0], ["M9", 548.540, 105.0],
+    ["M9", 638.540, 89.0], ["M9", 638.540, 93.0], ["M9", 638.540, 97.0], ["M9", 638.540, 101.0], ["M9", 638.540, 105.0],
+    ["M9", 644.540, 89.0], ["M9", 644.540, 93.0], ["M9", 644.540, 97.0], ["M9", 644.540, 101.0], ["M9", 644.540, 105.0],
     ["M9", 650.540, 89.0], ["M9", 650.540, 93.0], ["M9", 650.540, 97.0], ["M9", 650.540, 101.0], ["M9", 650.540, 105.0],
-    ["M9", 738.540, 89.0], ["M9", 738.540, 93.0], ["M9", 738.540, 97.0], ["M9", 738.540, 101.0], ["M9", 738.540, 105.0],
-    ["M9", 746.540, 89.0], ["M9", 746.540, 93.0], ["M9", 746.540, 97.0], ["M9", 746.540, 101.0], ["M9", 746.540, 105.0]
+    ["M9", 740.540, 89.0], ["M9", 740.540, 93.0], ["M9", 740.540, 97.0], ["M9", 740.540, 101.0], ["M9", 740.540, 105.0],
+    ["M9", 746.540, 89.0], ["M9", 746.540, 93.0], ["M9", 746.540, 97.0], ["M9", 746.540, 101.0], ["M9", 746.540, 105.0],
+    ["M9", 752.540, 89.0], ["M9", 752.540, 93.0], ["M9", 752.540, 97.0], ["M9", 752.540, 101.0], ["M9", 752.540, 105.0]
 ]
 
 [[mode]]
