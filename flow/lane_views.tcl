@@ -29,8 +29,10 @@ puts [format "views: %s clock insertion %.1f to %.1f ps" $corner $earliest $late
 write_timing_model -library_name twe_lane_$corner $views/twe_lane_$corner.lib
 puts "views: wrote $views/twe_lane_$corner.lib"
 
-# Write the layout view with every layer up to M6 closed over the lane
+# Write the layout view with every layer up to M6 closed over the lane, the netlist and the parasitics
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $views/twe_lane.lef
-    puts "views: wrote $views/twe_lane.lef"
+    write_verilog $views/twe_lane.v
+    write_spef $views/twe_lane.spef
+    puts "views: wrote $views/twe_lane.lef, $views/twe_lane.v and $views/twe_lane.spef"
 }
