@@ -73,5 +73,17 @@ pictures: place-lane place-top
 	convert $(BUILD)/holm_twe/4_place.png -resize 1600x doc/images/holm_twe_placed.png
 
 .PHONY: pictures-routed
-pictures-routed: final-lane
+pictures-routed: final-lane final-top
 	convert $(BUILD)/twe_lane/final.png -resize 500x doc/images/twe_lane_routed.png
+	convert $(BUILD)/holm_twe/final.png -resize 1600x doc/images/holm_twe_routed.png
+
+# IR drop maps of both levels at the power virus load, from the sign-off runs of make signoff
+# The lane's map has a scale of its own, since at the top's scale it is one flat color.
+.PHONY: ir-maps
+ir-maps:
+	@mkdir -p doc/images
+	$(PYTHON) scripts/ir_map.py --level twe_lane --run $(BUILD)/signoff/twe_lane --def $(BUILD)/twe_lane/final.def \
+	 --width 500 --scale-max 0.2 --out doc/images/twe_lane_ir.png
+	$(PYTHON) scripts/ir_map.py --level holm_twe --run $(BUILD)/signoff/holm_twe --def $(BUILD)/holm_twe/final.def \
+	 --lef $(BUILD)/twe_lane/views/twe_lane.lef --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	 --width 1600 --scale-max 3 --out doc/images/holm_twe_ir.png
