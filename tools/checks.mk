@@ -195,3 +195,60 @@ own-checks:
 	 grep '^failed' $(CHECKS)/results | sed 's/^/own-checks: /'; \
 	 echo "$$passed passed, $$failed failed"; \
 	 test $$failed -eq 0
+
+# Flat timing of the top with each lane's routed netlist and parasitics under its instance
+# Each session loads one corner, because latencies of several corners in one session mix and can hide a hold miss.
+FLAT_TOP_BUILD ?= $(BUILD)
+FLAT_LANE_BUILD ?= $(BUILD)
+FLAT := $(CHECKS)/flat
+FLAT_CASES := $(CHECKS)/cases/flat
+
+# One flat session: mode, corner, constraints, report folder, lane build, other settings
+flat_command = env SIGNOFF_MODE=$(1) CORNER=$(2) SDC=$(3) REPORT_DIR=$(4) TOP_BUILD=$(FLAT_TOP_BUILD) LANE_BUILD=$(5) \
+  PLATFORM_DIR=$(PLATFORM_DIR) $(6) $(LAYPNR) -exit -threads $(THREADS) scripts/flat_timing.tcl
+
+.PHONY: check-flat check-flat-cases
+check-flat:
+	@mkdir -p $(FLAT)
+	@failed=0; \
+	 for mode in func shift; do \
+	   for corner in slow fast; do \
+	     echo "check: flat timing, $$mode mode at the $$corner corner"; \
+	     log=$(FLAT)/$${mode}_$$corner.log; \
+	     start=$$(date +%s); \
+	     $(call flat_command,$$mode,$$corner,$(TOP_SDC),$(FLAT),$(FLAT_LANE_BUILD)) < /dev/null > $$log 2>&1; \
+	     status=$$?; \
+	     grep '^flat:' $$log; \
+	     echo "check: flat session took $$(( $$(date +%s) - start )) s, see $$log"; \
+	     if [ $$status -ne 0 ] || ! grep -q '^flat: PASS,' $$log; then \
+	       tail -5 $$log; echo "check: flat timing failed in $$mode mode at the $$corner corner"; failed=1; \
+	     fi; \
+	   done; \
+	 done; \
+	 test $$failed -eq 0
+
+# Bad inputs: more clock uncertainty, lane 7's parasitics left out or read under lane 6, an instance that does not exist,
+# and a lane views folder without its parasitics
+FLAT_INSTANCES = LANE_SPEF_INSTANCES="$$(cat $(CHECK_CASES)/flat_$(1).instances)"
+check-flat-cases:
+	@rm -rf $(FLAT_CASES) && mkdir -p $(FLAT_CASES)/no_spef/twe_lane/views
+	@ln -s $(abspath $(FLAT_LANE_BUILD))/twe_lane/views/twe_lane.v $(FLAT_CASES)/no_spef/twe_lane/views/twe_lane.v
+	$(call expect_failure,flat_setup_uncertainty,$(call flat_command,func,slow,$(CHECK_CASES)/flat_setup_uncertainty.sdc,$(FLAT_CASES)/setup_uncertainty,$(FLAT_LANE_BUILD)),$(FLAT_CASES)/setup_uncertainty.log,^flat: FAIL$(comma) setup slack -)
+	$(call expect_failure,flat_hold_uncertainty,$(call flat_command,func,fast,$(CHECK_CASES)/flat_hold_uncertainty.sdc,$(FLAT_CASES)/hold_uncertainty,$(FLAT_LANE_BUILD)),$(FLAT_CASES)/hold_uncertainty.log,^flat: FAIL$(comma) hold slack -)
+	$(call expect_failure,flat_lane7_left_out,$(call flat_command,func,slow,$(TOP_SDC),$(FLAT_CASES)/lane7_left_out,$(FLAT_LANE_BUILD),$(call FLAT_INSTANCES,lane7_left_out)),$(FLAT_CASES)/lane7_left_out.log,^flat: FAIL$(comma) driven nets without parasitics: .*u_lane7)
+	$(call expect_failure,flat_lane7_under_lane6,$(call flat_command,func,slow,$(TOP_SDC),$(FLAT_CASES)/lane7_under_lane6,$(FLAT_LANE_BUILD),$(call FLAT_INSTANCES,lane7_under_lane6)),$(FLAT_CASES)/lane7_under_lane6.log,^flat: FAIL$(comma) driven nets without parasitics: .*u_lane7)
+	$(call expect_failure,flat_unknown_lane,$(call flat_command,func,slow,$(TOP_SDC),$(FLAT_CASES)/unknown_lane,$(FLAT_LANE_BUILD),$(call FLAT_INSTANCES,unknown_lane)),$(FLAT_CASES)/unknown_lane.log,^flat: FAIL$(comma) the lane parasitics could not be read under u_lane8)
+	$(call expect_failure,flat_lane_without_spef,$(call flat_command,func,slow,$(TOP_SDC),$(FLAT_CASES)/no_spef,$(FLAT_CASES)/no_spef),$(FLAT_CASES)/no_spef.log,^flat: FAIL$(comma) missing input .*twe_lane\.spef)
+
+OWN_CHECKS += check-flat
+check-cases: check-flat-cases
+
+# IR map pictures on bad inputs: an empty rail and an unreadable voltage
+MAP_FAILURE := ^ir_map: FAIL,
+.PHONY: check-ir-map-cases
+check-ir-map-cases:
+	$(call expect_failure,ir_map_empty_rail,$(PYTHON) scripts/ir_map.py --level twe_lane --run $(CHECK_CASES)/ir_map_empty_rail \
+	 --def $(CHECK_CASES)/ir_map_lane.def --width 500 --out $(CHECKS)/cases/ir_map_empty_rail.png,$(CHECKS)/cases/ir_map_empty_rail.log,$(MAP_FAILURE))
+	$(call expect_failure,ir_map_unreadable_voltage,$(PYTHON) scripts/ir_map.py --level twe_lane --run $(CHECK_CASES)/ir_map_unreadable_voltage \
+	 --def $(CHECK_CASES)/ir_map_lane.def --width 500 --out $(CHECKS)/cases/ir_map_unreadable_voltage.png,$(CHECKS)/cases/ir_map_unreadable_voltage.log,$(MAP_FAILURE))
+check-cases: check-ir-map-cases
