@@ -29,6 +29,41 @@ proc net_driver {net} {
     return ""
 }
 
+# Remove the tie cell and buffers that drove a scan output before it was stitched
+# Synthesis puts a buffer between the RTL's tie-low and each scan output, so removing the tie alone
+# would leave the buffer driving nothing.
+proc remove_unloaded_cone {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        return
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "OUTPUT"} {
+            return
+        }
+        lappend drivers [$iterm getInst]
+    }
+    foreach inst $drivers {
+        if {![regexp {^(BUF|INV|TIE)} [[$inst getMaster] getName]]} {
+            return
+        }
+    }
+    set inputs {}
+    foreach inst $drivers {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        puts "scan: removed [$inst getName] ([[$inst getMaster] getName]), which drove nothing once stitched"
+        odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    foreach input [lsort -unique $inputs] {
+        remove_unloaded_cone $input
+    }
+}
+
 # Find the clock port behind a clock pin, through clock gates
 proc clock_root {iterm} {
     set net [$iterm getNet]
@@ -203,32 +238,7 @@ dict for {root ports} $chain_ports {
         set scan_out [$block findBTerm "scan_out\[$port\]"]
         set tie_net [$scan_out getNet]
         $scan_out disconnect
-        if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
-            set loads 0
-            foreach iterm [$tie_net getITerms] {
-                if {[[$iterm getMTerm] getIoType] ne "OUTPUT"} {
-                    incr loads
-                }
-            }
-            if {$loads == 0} {
-                foreach iterm [$tie_net getITerms] {
-                    set tie [$iterm getInst]
-                    $iterm disconnect
-                    if {[string match TIE* [[$tie getMaster] getName]]} {
-                        set used 0
-                        foreach other [$tie getITerms] {
-                            if {[$other getNet] ne "NULL" && [[$other getMTerm] getSigType] eq "SIGNAL"} {
-                                set used 1
-                            }
-                        }
-                        if {!$used} {
-                            odb::dbInst_destroy $tie
-                        }
-                    }
-                }
-                odb::dbNet_destroy $tie_net
-            }
-        }
+        remove_unloaded_cone $tie_net
         $scan_out connect $net
         puts "scan: chain $port on $root holds [llength $order] flops"
     }
