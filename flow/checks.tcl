@@ -131,3 +131,17 @@ proc check_macros {} {
     }
     puts "check: [expr {[llength $boxes] / 2}] macros placed, fixed, on grid and apart"
 }
+
+# Count the router's markers in a report written anew
+# The checker returns nothing, so the markers are counted in its report.
+proc count_markers {report} {
+    file delete $report
+    drt::check_drc -output_file $report
+    if {![file exists $report]} {
+        stop_flow "the routing check wrote no report to $report"
+    }
+    set stream [open $report]
+    set markers [regexp -all -line {^violation type:} [read $stream]]
+    close $stream
+    return $markers
+}

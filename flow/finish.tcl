@@ -9,8 +9,12 @@ set level $::env(LEVEL)
 set build $::env(BUILD)
 set start_time [clock seconds]
 
-# Read the routed layout
-read_db $build/6_route.odb
+# Read the routed layout, after the top's hold ECO
+if {$level eq "holm_twe"} {
+    read_db $build/6_eco.odb
+} else {
+    read_db $build/6_route.odb
+}
 set block [ord::get_db_block]
 
 # Fill every gap in the rows
@@ -26,15 +30,7 @@ global_connect
 # Check placement, supplies, routing and antennas
 check_placement
 check_supplies
-set report $build/final_drc.rpt
-file delete $report
-drt::check_drc -output_file $report
-if {![file exists $report]} {
-    stop_flow "the routing check wrote no report to $report"
-}
-set stream [open $report]
-set markers [regexp -all -line {^violation type:} [read $stream]]
-close $stream
+set markers [count_markers $build/final_drc.rpt]
 set faults [check_wiring]
 set antennas [check_antennas -report_file $build/final_antenna.rpt]
 puts "check: $markers router markers, $faults wiring faults and $antennas antenna violations after fill"

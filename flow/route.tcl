@@ -80,18 +80,6 @@ repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
 puts "route: routed repair done after [expr {[clock seconds] - $start_time}] s"
 
 # Count the router's markers and the wiring faults, and check placement
-# The checker returns nothing, so the markers are counted in its report, which must be written anew.
-proc count_markers {report} {
-    file delete $report
-    drt::check_drc -output_file $report
-    if {![file exists $report]} {
-        stop_flow "the routing check wrote no report to $report"
-    }
-    set stream [open $report]
-    set markers [regexp -all -line {^violation type:} [read $stream]]
-    close $stream
-    return $markers
-}
 set markers [count_markers $build/6_route_drc.rpt]
 set faults [check_wiring]
 puts "route: $markers router markers and $faults wiring faults"
