@@ -90,7 +90,7 @@ define layout_recipe
 	@rm -f $(BUILD)/$(1)/$(2).done.*
 	@$(3) $(LAYPNR) -exit -threads $(THREADS) flow/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 \
 	 || { tail -30 $(BUILD)/$(1)/$(2).log; echo "layout $(2) of $(1) failed, see $(BUILD)/$(1)/$(2).log"; exit 1; }
-	@grep -E '^(check|scan|floorplan|pdn|place|cts|route|finish|FAIL)[:]' $(BUILD)/$(1)/$(2).log || true
+	@grep -E '^(check|scan|floorplan|pdn|place|cts|route|eco|finish|FAIL)[:]' $(BUILD)/$(1)/$(2).log || true
 endef
 
 # Layout stage: target, level, script, stage before, environment, other inputs
@@ -155,7 +155,8 @@ $(eval $(call layout_stage,pdn-top,holm_twe,pdn,floorplan-top,$(TOP_ENV),$(TOP_S
 $(eval $(call layout_stage,place-top,holm_twe,place,pdn-top,$(TOP_ENV),$(TOP_SDC)))
 $(eval $(call layout_stage,cts-top,holm_twe,cts,place-top,$(TOP_ENV),$(TOP_SDC)))
 $(eval $(call layout_stage,route-top,holm_twe,route,cts-top,$(TOP_ENV),$(TOP_SDC)))
-$(eval $(call layout_stage,final-top,holm_twe,finish,route-top final-lane,$(TOP_ENV) LANE_GDS=$(BUILD)/twe_lane/final.gds,$(TOP_SDC)))
+$(eval $(call layout_stage,eco-top,holm_twe,eco,route-top,$(TOP_ENV),$(TOP_SDC)))
+$(eval $(call layout_stage,final-top,holm_twe,finish,eco-top final-lane,$(TOP_ENV) LANE_GDS=$(BUILD)/twe_lane/final.gds,$(TOP_SDC)))
 
 # Hand-off views of the routed top, one session a corner and one for the shift constraints
 views-top_KEY := $(call hash_text,$(LAYOUT_SETTINGS) $(final-top_KEY))$(call hash_files,$(FLOW_FILES) $(TOP_SDC))
