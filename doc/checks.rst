@@ -4,8 +4,9 @@ Own checks
 Sign-off covers most targets of Holm-TWE. The project's own checks cover the
 rest: the SLVT share of the cells, the static IR drop of both levels added
 together at 1.25 times the power virus's power, the lane's latency, a scan
-shift through every chain, and a four-state simulation in which no control
-output is unknown after reset. Each check prints its progress as it runs and
+shift through every chain, a four-state simulation in which no control
+output is unknown after reset, and flat timing across both levels, with the
+clock's skew and insertion delay across the lane boundary. Each check prints its progress as it runs and
 ends with a PASS or FAIL line. A missing file, an unreadable line or a
 missing report section makes it fail. The make rules are in
 ``tools/checks.mk``, the scripts in ``scripts/`` and the benches in
@@ -39,6 +40,8 @@ target                 what it checks
 ``check-xprop``        control outputs known after reset, on the lane and top
                        RTL and on the lane and top netlists
 ``check-latency``      tile-buffer beat to ``out_push`` in at most 7 cycles
+``check-flat``         setup and hold of the top with each lane's routed
+                       netlist and parasitics, both modes, at SS and FF
 ``check-cases``        every check fails on each of its bad inputs
 ``own-checks``         all of the above, with a count of passed and failed
 =====================  =======================================================
@@ -69,6 +72,45 @@ multiplies by 1.25 and fails above 3%. A missing report, a report in which
 the ``ir`` check did not run, a missing rail or an item it cannot read is a
 failure.
 
+Flat timing across the levels
+-----------------------------
+
+Sign-off times the top with the lane's timing views. ``check-flat`` times
+it flat instead. ``scripts/flat_timing.tcl`` reads the top's routed netlist
+and parasitics from ``build/holm_twe/views/`` and the lane's from
+``build/twe_lane/views/``, links the lane netlist as a module under each of
+the eight lane instances and reads the lane parasitics under each instance
+path. It then reads ``constraints/holm_twe.sdc`` with the tree built and
+propagated clocks, and reports the worst setup and hold slack. Each of the
+four sessions loads one corner and one mode (``func`` and ``shift``, at SS
+and FF), since with several corners loaded the latencies mix and can hide a
+hold miss. Setup and hold are both judged in every session against 0.
+
+The worst paths are sorted into paths inside the top, inside one lane and
+across the lane boundary, and the worst path through any lane pin is found
+exactly. The script also reports the clock arrival at the top's registers,
+at the registers of each lane with the arrival at its clock pin, and at the
+SRAM clock pins, and the skew over all sinks. A net without parasitics, a
+cell without a library, a lane that cannot be linked as a module or a report
+that cannot be read is a failure. The reports go to ``build/checks/flat/``.
+
+The port budgets of the constraints count from the mean arrival at a
+reference register. Timed flat, that register can be a lane register, so a
+port path can read a few picoseconds apart from sign-off's figure with the
+lane's views.
+
+IR drop maps
+------------
+
+``make ir-maps`` draws each level's drop on both rails from the voltage
+files of its last sign-off run (``ir/VDD.voltage.csv`` and
+``ir/VSS.voltage.csv``) into ``doc/images/twe_lane_ir.png`` and
+``doc/images/holm_twe_ir.png``. ``scripts/ir_map.py`` colors each point by
+its worst drop, marks the worst point of each rail and outlines the lanes and
+SRAMs. The top's scale runs to 3% and the lane's to 0.2%. It fails on a
+missing or unreadable voltage file or an empty rail and then writes no
+picture.
+
 Scan shift
 ----------
 
@@ -89,10 +131,9 @@ in ``build/twe_lane/finish.log``, and the top's own chains 40 to 47 in
 k and take the lane's lengths. ``scripts/scan_netlist.py`` reads the lengths,
 checks that the level's own chains add up to the scan flops of its netlist,
 and writes a copy of the netlist without fill and tap cells. The lane's
-netlist is ``build/twe_lane/final.v``. The top is not routed yet, so
-``check-scan-top`` writes the netlist of its placed database
-(``build/holm_twe/4_place.odb``), and it takes ``final.odb`` once that
-exists.
+netlist is ``build/twe_lane/final.v``. ``check-scan-top`` writes the
+netlist of the routed top from ``build/holm_twe/final.odb``, or of its placed
+database where the top is not routed.
 
 The simulator runs the netlists in four states from unknown flops, with cell
 models that the check writes from the kit's Liberty into
@@ -160,6 +201,19 @@ bad input                           result
 ``latency_no_figure.log``           no ``FIGURE lane_max_latency`` line
 ``latency_bench_failed.log``        the bench run failed
 ``latency_unreadable_figure.log``   unreadable figure line
+``flat_setup_uncertainty.sdc``      330 ps of setup uncertainty on ``clk``,
+                                    setup slack -237.6 ps
+``flat_hold_uncertainty.sdc``       108 ps of hold uncertainty on ``clk``,
+                                    hold slack -91.5 ps
+``flat_lane7_left_out.instances``   lane 7's parasitics not read, 24,680 nets
+                                    of ``u_lane7`` without parasitics
+``flat_lane7_under_lane6``          lane 7's parasitics read under
+                                    ``u_lane6``, the same failure
+``flat_unknown_lane.instances``     parasitics read under ``u_lane8``, which
+                                    does not exist
+lane views without parasitics       ``twe_lane.spef`` missing
+``ir_map_empty_rail``               a VSS file with no pins
+``ir_map_unreadable_voltage``       a voltage that is not a number
 ==================================  ===========================================
 
 A fault file names a scan flop by its place among the scan flops of the
@@ -171,40 +225,33 @@ takes in place of the original, in both the lane and the top bench.
 Last results
 ------------
 
-The last ``make own-checks`` read the routed lane in ``build/twe_lane``, its
-sign-off report, and the placed top in ``build/holm_twe``. It ended with ``6
-passed, 1 failed`` in 20 s, and each check took 3 s or less apart from the
-bad cases (10 s).
+The last ``make own-checks`` ran on the build of commit a87903a, after the
+whole sign-off runs of both levels of ``make signoff`` on it. It ended with
+``8 passed, 0 failed`` in about two minutes.
 
 =====================  ==============================================================
 check                  result
 =====================  ==============================================================
-``check-slvt``         PASS, lane 40 SLVT of 24,701 cells (0.16%), top with eight
-                       lanes 643 of 232,838 (0.28%)
-``check-ir``           FAIL, the top has no sign-off report yet. The lane alone gives
-                       0.1077% on VDD and 0.1051% on VSS, 0.135% and 0.131% at 1.25
-                       times
+``check-slvt``         PASS, lane 36 SLVT of 25,191 cells (0.14%), top with eight
+                       lanes 1.70% of 266,879 cells
+``check-ir``           PASS, VDD (0.0987 + 1.1556) x 1.25 = 1.568%, VSS (0.1023 +
+                       1.0830) x 1.25 = 1.482%, at most 3%
 ``check-scan-lane``    PASS, chain 0 of 1,292 flops kept, chains 1 to 4 of 1,293
                        inverted, 257 or 258 bits each with none wrong
-``check-scan-top``     PASS, all 48 chains, the top's chains 40 to 46 of 1,174 flops
-                       and chain 47 of 88, none wrong
-``check-xprop``        PASS on the lane RTL, top RTL, routed lane and top netlist.
+``check-scan-top``     PASS, all 48 chains of the routed top with the routed lane
+                       in each lane instance, none wrong
+``check-xprop``        PASS on the lane RTL, top RTL, routed lane and routed top.
                        After reset every ready output is 1 and every valid and done
                        output is 0
 ``check-latency``      PASS, at most 6 cycles in both runs
-``check-cases``        PASS, each of the 18 bad cases fails with its own verdict
+``check-flat``         PASS, setup +62.4 ps at SS and hold +8.5 ps at FF in both
+                       modes, 50.9 ps of clk skew over all 59,946 sinks at SS
+``check-cases``        PASS, each of the 26 bad cases fails with its own verdict
 =====================  ==============================================================
 
 Not covered
 -----------
 
-* Flat timing across both levels is not checked here, since it needs the
-  routed top.
-* ``check-ir`` can pass only once the top has a sign-off report with its
-  ``ir`` check. Until then it stands in ``signoff/pending`` as ``ir_total``.
-* The top's scan shift and its netlist simulation use the placed top, whose
-  netlist has no clock tree or hold buffers yet. They need to be run again on
-  the routed top.
 * The simulations have no delays. They show the connections and the
   inversion of each chain, not hold on the chain links, which sign-off's
   timing checks in the ``shift`` mode.
@@ -213,3 +260,5 @@ Not covered
 * The four-state benches check the control outputs after one reset of both
   domains together, with the inputs idle. The resets of each domain alone are
   left to the top testbench.
+* Flat timing does not run the typical corner, and its sort of paths into
+  top, lane and boundary covers the 2,000 worst endpoints of each path group.

@@ -138,14 +138,16 @@ um and 97 um from its south edge, 15 bumps a row. The first bump of each row
 stands 46.198 um from the west edge. VDD and VSS alternate along each row and
 between the rows, with VDD at the west end of the south row, which gives 15
 bumps per rail. Your bump array must place bumps of the right rail at these 30
-sites. Each bump feeds the two M9 straps of its rail under its 16 um pad, with
-300 feed points in all, which the top's power grid step lists beside the
-layout.
+sites. Each bump feeds the two or three M9 straps of its rail under its 16 um
+pad, with 400 feed points in all, which the top's power grid step lists beside
+the layout (``build/holm_twe/bumps.csv``).
 
 The block's IR drop is analysed with ideal sources at these feed points, so the
 drop in the package and the bumps comes on top of it. The lane's share of the
-limit is 0.5% and the top's 1.9%. The routed lane has been analysed at 0.108%
-on VDD and 0.105% on VSS, and the top has not been analysed yet.
+limit is 0.5% and the top's 1.9%. At the power virus's own power the lane
+drops 0.099% on VDD and 0.102% on VSS, and the top 1.16% and 1.08%, so the
+block uses 1.57% and 1.48% of the 3% at 1.25 times that power. The maps are in
+``doc/images/holm_twe_ir.png`` and ``doc/images/twe_lane_ir.png``.
 
 Scan
 ----
@@ -171,9 +173,12 @@ The reset synchronizers are not in any chain.
 Delivered views
 ---------------
 
-The lane is routed, and its views come from the routed lane. The top is placed
-and its clock tree and routing are in progress, so none of its layout views is
-delivered yet.
+Both levels are routed, and every view comes from the routed layout.
+``make views-lane`` and ``make views-top`` write them into
+``build/twe_lane/views/`` and ``build/holm_twe/views/``, each timing view in
+a session of its own with only its corner loaded, and from the constraints
+without their port drivers, so that a view carries no driver delay in its
+arcs.
 
 .. list-table::
    :header-rows: 1
@@ -183,28 +188,36 @@ delivered yet.
      - lane ``twe_lane``
      - top ``holm_twe``
    * - GDS
-     - routed and filled layout
-     - not yet (top not routed)
+     - ``build/twe_lane/final.gds``, routed and filled
+     - ``build/holm_twe/final.gds``, routed and filled, with the lane's GDS
+       merged in
    * - LEF
-     - abstract with every layer up to M6 closed over the lane
-     - not yet
+     - ``twe_lane.lef``, every layer up to M6 closed over the lane
+     - ``holm_twe.lef``, every layer up to M9 closed, with the supply pins
+       on the M9 straps
    * - Liberty
-     - timing views at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF
-       (0.77 V, 0 C), with the built clock tree on extracted wires
-     - not yet
+     - ``twe_lane_SS.lib``, ``_TT.lib`` and ``_FF.lib`` at SS (0.63 V,
+       100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C), with the built clock
+       tree on extracted wires
+     - ``holm_twe_SS.lib``, ``_TT.lib`` and ``_FF.lib``, the same way
    * - netlist
-     - gate-level Verilog of the routed lane, with the scan chains stitched
-     - synthesized netlist only
+     - ``twe_lane.v``, the routed lane with its scan chains
+     - ``holm_twe.v``, the routed top with ``twe_lane`` and the SRAM as
+       cells
    * - SPEF
-     - not written yet
-     - not yet
+     - ``twe_lane.spef``, extracted from the routed lane
+     - ``holm_twe.spef``, the top's own nets
    * - SDC
-     - constraints of the lane for ``func`` and ``shift``
-     - constraints of the top for ``func`` and ``shift``
+     - ``constraints/twe_lane.sdc`` for ``func`` and ``shift``
+     - ``holm_twe_func.sdc`` and ``holm_twe_shift.sdc``, written from
+       ``constraints/holm_twe.sdc`` with the tree built
 
-``make final-lane`` builds the routed lane and ``make views-lane`` its LEF and
-Liberty views. The lane's timing views give a clock insertion of 169 to 210 ps
-at SS, which the top's clock tree must balance at each lane's ``clk`` pin.
+The lane's timing views give a clock insertion of 172.9 to 214.4 ps at SS and
+103.3 to 129.9 ps at FF. The top's tree reaches each lane's ``clk`` pin 223.5
+to 235.2 ps after the ``clk`` port at SS, and the lanes' registers are then
+clocked within 11.5 ps of the top's (``runs/flat_timing.rst``). To time the
+chip flat, read ``twe_lane.v`` and ``twe_lane.spef`` under each lane instance,
+as ``scripts/flat_timing.tcl`` does.
 
 The staging SRAM has a timing view at the typical corner only, so every figure
 on a path through an SRAM, in the delivered views too, is an estimate.
@@ -216,5 +229,6 @@ The power virus is the testbench run ``test=power_virus`` in the top and lane
 testbenches, the run that draws the most current with AXI never
 back-pressured. Its sample pattern, and the reason why no other pattern draws
 more, are given with the description of the testbench runs. The routed lane
-draws 5.85 mW at TT on it. Use this run when you analyse the chip's grid around
-the block. The top's power and IR maps at this load are not produced yet.
+draws 5.89 mW at TT on it, and the whole block 151.8 mW, of which the SRAMs
+count 5 mW each on top of their own power. Use this run when you analyse the
+chip's grid around the block.

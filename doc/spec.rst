@@ -610,7 +610,10 @@ runs in the band, the north row or the center.
 
 Power comes from bumps on a 50 um pitch in two rows across the strip, 47 um and
 97 um from the south edge, with VDD and VSS alternating along each row and
-between the rows. M8 and M9 carry the top grid from the bumps, and the top's M7
+between the rows. M8 and M9 carry the top grid from the bumps. The top routes
+no signal above M7, so both layers are filled with 2 um straps of each net at
+a 6 um pitch, the widest straps at the spacing that their width needs. Each
+bump pad (16 um) then lands on two or three straps of its net. The top's M7
 straps over the lanes drop onto the lane's M6 strap pins. Inside the lane, M5
 straps at a pitch of 2.7 um and M6 straps at 5.4 um feed the M1 and M2 rails.
 At 2.7 um the M5 straps take about a seventh of the M5 tracks and leave the rest
@@ -841,15 +844,18 @@ through an SRAM is an estimate.
 =====================  ================================  ================================
 figure                 lane                              top
 =====================  ================================  ================================
-setup slack at SS      +122.9 ps, routed, at sign-off    +54.6 ps at placement, ideal
-                                                         clocks (estimate)
-hold slack             +21.5 ps at SS, +6.5 ps at FF,    not timed yet
-                       routed, at sign-off
-crossings              --                                761 ps of slack against the
-                                                         1.0 ns bound, at placement
+setup slack at SS      +123.9 ps, routed, at sign-off    +93.1 ps, routed, at sign-off
+hold slack at FF       +8.0 ps, routed, at sign-off      +6.8 ps, routed, after the hold
+                                                         ECO, at sign-off
+flat, both levels      --                                setup +62.4 ps at SS, hold +8.5 ps
+                                                         at FF (own check)
 =====================  ================================  ================================
 
-No flat timing of both levels has been run.
+Sign-off times the top with the lane's timing views. The project's flat timing
+reads every lane's routed netlist and parasitics under its instance
+(``runs/flat_timing.rst``). On port paths its figures and sign-off's differ by
+a few picoseconds, because the port budgets count from a reference register
+that each timer picks for itself.
 
 IR drop
 -------
@@ -862,8 +868,8 @@ share it, because their drops add:
 ==============================================  ===========  =============================
 part                                            share        measured
 ==============================================  ===========  =============================
-lane, from its M6 strap pins to its cells       0.5%         0.108% on VDD, 0.105% on VSS
-top, from the bumps to the lane pins and its    1.9%         not analysed yet
+lane, from its M6 strap pins to its cells       0.5%         0.099% on VDD, 0.102% on VSS
+top, from the bumps to the lane pins and its    1.9%         1.16% on VDD, 1.08% on VSS
 own cells
 ==============================================  ===========  =============================
 
@@ -871,7 +877,8 @@ The top takes the larger share because most of the resistance between a bump
 and a lane cell is in the top's lateral path through M9, M8 and M7. Each SRAM
 counts 5 mW. The power virus is the run with the most current with AXI never
 back-pressured, and it is the power workload of both levels. The routed lane
-draws 5.85 mW at TT on it.
+draws 5.89 mW at TT on it, and the top with its lanes and SRAMs 151.8 mW.
+Added and taken at 1.25 times, the drops are 1.57% on VDD and 1.48% on VSS.
 
 Test
 ----

@@ -25,10 +25,16 @@ top                    dd2d3d8              placement         54.6       0      
 lane depth 3           590dde1              sign-off          122.9      0          6.5     0         0      3,989     24,701
 top                    177c3e5              sign-off          51.0       0          10.3    0         0      --        --
 top, M9 at 8 um        8f5928d              power, ir, slack  43.1       0          10.3    0         --     --        --
+top, M8 and M9 2 um    706ba47              sign-off          93.1       0          -1.4    0         0      8,035     --
+lane depth 3           706ba47              sign-off          123.9      0          8.0     0         0      4,013     25,191
+lane depth 3           a87903a              sign-off          123.9      0          8.0     0         0      4,013     25,191
+top, hold ECO          a87903a              sign-off          93.1       0          6.8     0         0      8,035     --
 =====================  ===================  ================  =========  =========  ======  ========  =====  ========  ======
 
-Hold is not timed before the clock tree is built, and nothing has been routed
-yet, so the hold and DRC columns are empty. The placed cell counts leave out
+Hold is not timed before the clock tree is built, and DRC only on a routed
+layout, so those columns are empty for the earlier stages. Sign-off rows give
+sign-off's figures, with hold at FF and the cell area without fill, taps,
+lanes and SRAMs, and the lane's cells without fill and taps. The placed cell counts leave out
 the tap cells (1,082 in the depth 2 lane and 5,295 in the top on the first
 strip, 1,444 and 7,244 on the six-to-one strip) and count each lane and
 SRAM of the top as one cell. The top's placed area is that of its own cells,
@@ -49,5 +55,9 @@ Records
 * ``top_ir.rst``: the attempts on the top's VDD drop.
 * ``top_placement.rst``: the runs that took the top's placement from -824 ps
   to +55 ps on the six-to-one strip.
+* ``top_hold_eco.rst``: the top's hold miss at the AXI inputs and the ECO
+  stage that mends it.
+* ``flat_timing.rst``: flat timing across both levels, with the clock's
+  insertion and skew across the lane boundary.
 * ``lane_port_budgets.rst``: the lane's port budgets, derived from the top
   floorplan, and the early sign-off run that holds the lane to them.

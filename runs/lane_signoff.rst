@@ -68,3 +68,19 @@ cells, synthesized / placed               17,089 / 24,701              84,000 sy
 The DRC check also reports 25,357 markers of rules that a stock block breaks
 too, which it does not judge. Each DRC draw covers 36 of the layout's 70
 windows.
+
+Rerun at commit a87903a
+-----------------------
+
+The scan stitch of commit 706ba47 removes the tie cell and the five buffers
+that drove the lane's scan outputs before stitching, which changed the
+placement. ``make signoff`` on commit a87903a signed the lane off again with
+``--record``:
+
+.. code-block:: text
+
+   figures: ... cell_area_um2=4013.1 wire_length_um=1.4029e+05 power_mw=5.8932 period_ns=1 setup_slack_ns=0.12388 hold_slack_ns=0.007992 ...
+   SIGNOFF PASS twe_lane: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Setup is +123.9 ps at SS, hold +8.0 ps at FF, and the drop 0.099% on VDD and
+0.102% on VSS at 5.89 mW. The layout has 25,191 cells without fill and taps.
