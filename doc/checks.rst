@@ -226,7 +226,7 @@ Last results
 ------------
 
 The last ``make own-checks`` ran on the build of commit a87903a, after the
-whole sign-off runs of both levels of ``make signoff`` on it. It ended with
+whole sign-off runs of both levels made by the steps of ``make signoff``. It ended with
 ``8 passed, 0 failed`` in about two minutes.
 
 =====================  ==============================================================

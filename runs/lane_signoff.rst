@@ -74,8 +74,8 @@ Rerun at commit a87903a
 
 The scan stitch of commit 706ba47 removes the tie cell and the five buffers
 that drove the lane's scan outputs before stitching, which changed the
-placement. ``make signoff`` on commit a87903a signed the lane off again with
-``--record``:
+placement. The steps of ``make signoff`` on commit a87903a signed the lane off
+again, with ``--record``:
 
 .. code-block:: text
 

@@ -56,7 +56,8 @@ markers:
 Result
 ------
 
-``make signoff`` on commit a87903a rebuilt both levels, with the same 8
+The steps of ``make signoff`` on commit a87903a, with ``--record`` on each
+sign-off run, rebuilt both levels, with the same 8
 buffers from the ECO stage, and signed off the lane and then the top:
 
 .. code-block:: text
