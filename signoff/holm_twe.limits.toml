@@ -87,3 +87,8 @@ max = 36
 [[goal]]
 figure = "bench_distinct_tile_cycles"
 max = 132
+
+# outline of the strip, frozen with the RTL
+[[goal]]
+figure = "die_area_um2"
+max = 101840
