@@ -64,8 +64,11 @@ if {$level eq "holm_twe"} {
     buffer_small_clock ring_clk
 }
 
-# Read the constraints again, so that the port budgets count from the tree's mean arrival
+# Read the constraints again on priced wires, so that the port budgets count from the tree's mean arrival
+# The constraints pick the register nearest the mean when they are read. Picked before the wires were
+# priced, it was clocked 15 ps late at FF, and every input port seemed to have that much more hold.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_checked_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
@@ -76,7 +79,6 @@ unset_case_analysis [get_ports scan_en]
 
 # Clock the registers that miss an output earlier
 if {$level eq "holm_twe"} {
-    estimate_parasitics -placement
     advance_output_launches 30
 }
 
@@ -139,9 +141,10 @@ foreach corner {SS FF} {
     puts [format "cts: %s insertion %.1f to %.1f ps, skew %.1f ps with derates" $corner $earliest $latest $skew]
 }
 
-# Report the clock at the lane and SRAM pins
+# Report the clock at the lane and SRAM pins, and at the registers behind the AXI inputs
 if {$level eq "holm_twe"} {
     report_block_clocks
+    report_port_registers "AXI input" {axi_awready axi_wready axi_bvalid axi_bid* axi_bresp*} FF
 }
 
 # Report timing at both corners

@@ -30,12 +30,11 @@ foreach corner {SS FF} {
     }
 }
 
-# Read the tree stage and its constraints, and leave scan_en free for repair as at the tree
+# Read the tree stage and its constraints
 read_db $build/5_cts.odb
 set ::clock_tree_built 1
 read_checked_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
 set block [ord::get_db_block]
 
 # Price wires as at the tree, and extract them by the platform's rules
@@ -58,8 +57,14 @@ if {[catch {global_route -congestion_report_file $build/6_route_congestion.rpt -
 }
 puts "route: global route done after [expr {[clock seconds] - $start_time}] s"
 
-# Repair on global route wires and route the changes again
+# Read the constraints again on global route wires, and leave scan_en free for repair as at the tree
+# Read before the wires are priced, they count the port budgets from a register that is clocked late.
 estimate_parasitics -global_routing
+read_checked_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+
+# Repair on global route wires and route the changes again
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
@@ -94,8 +99,10 @@ if {$markers > 0 || $faults > 0} {
     stop_flow "routing left $markers markers and $faults wiring faults (see $build/6_route_drc.rpt)"
 }
 
-# Report timing at both corners on extracted wires
+# Report timing at both corners on extracted wires, with the constraints read on them
 extract_parasitics -for_timing
+read_checked_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 report_checks -path_delay max -group_path_count 5 -format end > $build/6_route_timing.rpt
 report_checks -path_delay min -group_path_count 5 -format end >> $build/6_route_timing.rpt
 report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $build/6_route_timing.rpt

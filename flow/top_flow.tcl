@@ -178,6 +178,36 @@ proc advance_output_launches {margin} {
     }
 }
 
+# Report the clock arrival at the registers that capture some input ports, against the mean of all registers
+# Each arrival is midway between early and late, as the port budgets count it. Without a corner the session's
+# only corner is taken.
+proc report_port_registers {label ports corner} {
+    set scene [expr {$corner eq "" ? {} : [list -scene $corner]}]
+    set offsets {}
+    foreach path [find_timing_paths -path_delay min -from [get_ports $ports] -group_path_count 100000 -endpoint_path_count 1] {
+        set cell [get_cells -of_objects [get_property $path endpoint]]
+        if {[get_property $cell is_macro]} {
+            continue
+        }
+        set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+        if {[llength $clock_pin] == 0} {
+            continue
+        }
+        with_output_to_variable text {report_arrival {*}$scene $clock_pin}
+        if {[regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+            dict set offsets [get_full_name $cell] [expr {($early + $late) / 2}]
+        }
+    }
+    if {[dict size $offsets] == 0} {
+        stop_flow "no register captures the ports $ports"
+    }
+    set mean [mean_clock_arrival clk $corner]
+    set values [lsort -real [dict values $offsets]]
+    puts [format "port registers: %d %s registers clocked %.1f to %.1f ps at %s, mean of all registers %.1f ps" \
+        [dict size $offsets] $label [lindex $values 0] [lindex $values end] \
+        [expr {$corner eq "" ? "the session's corner" : $corner}] $mean]
+}
+
 # Report the clock arrival at the lane and SRAM clock pins
 proc report_block_clocks {} {
     foreach corner {SS FF} {
