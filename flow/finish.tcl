@@ -203,6 +203,14 @@ if {$level eq "holm_twe"} {
         stop_flow "merging the lane layout failed: $message (see $build/final_merge.log)"
     }
 }
+
+# Rewrite the GDS without time stamps
+# The streamer stamps the library and every cell with the time of writing, so a rebuild from the same
+# database would give another file, which the sign-off report of the lane no longer names.
+set rewrite_script [file normalize $flow_dir/../scripts/gds_rewrite.py]
+if {[catch {exec klayout -zz -rd gds=$build/final.gds -r $rewrite_script >& $build/final_rewrite.log} message]} {
+    stop_flow "rewriting the GDS failed: $message (see $build/final_rewrite.log)"
+}
 puts "finish: wrote $build/final.gds"
 
 # Draw the routed layout in a session that draws
