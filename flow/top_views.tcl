@@ -44,15 +44,18 @@ source $platform/setRC.tcl
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing
 
-# Write the timing view of this corner
+# Write the timing view and the parasitics of this corner
 write_timing_model -library_name holm_twe_$corner $views/holm_twe_$corner.lib
 puts "views: wrote $views/holm_twe_$corner.lib"
+write_spef $views/holm_twe_$corner.spef
+puts "views: wrote $views/holm_twe_$corner.spef"
 
-# Write the layout view, the netlist, the parasitics and the functional constraints with the slow view
+# Write the layout view, the netlist and the functional constraints with the slow view
+# Flat timing reads the slow parasitics as holm_twe.spef, so they are copied under that name too.
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $views/holm_twe.lef
     write_verilog $views/holm_twe.v
-    write_spef $views/holm_twe.spef
+    file copy -force $views/holm_twe_SS.spef $views/holm_twe.spef
     puts "views: wrote $views/holm_twe.lef, $views/holm_twe.v and $views/holm_twe.spef"
     unset ::env(SDC_NO_PORT_DRIVER)
     read_checked_sdc $::env(SDC)
