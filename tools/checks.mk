@@ -252,3 +252,26 @@ check-ir-map-cases:
 	$(call expect_failure,ir_map_unreadable_voltage,$(PYTHON) scripts/ir_map.py --level twe_lane --run $(CHECK_CASES)/ir_map_unreadable_voltage \
 	 --def $(CHECK_CASES)/ir_map_lane.def --width 500 --out $(CHECKS)/cases/ir_map_unreadable_voltage.png,$(CHECKS)/cases/ir_map_unreadable_voltage.log,$(MAP_FAILURE))
 check-cases: check-ir-map-cases
+
+# Hand-off manifest on bad inputs: an empty view and a missing one
+.PHONY: check-handoff-cases
+check-handoff-cases:
+	$(call expect_failure,handoff_empty_view,$(PYTHON) scripts/handoff_manifest.py --root $(CHECK_CASES)/handoff_views \
+	 --out $(CHECKS)/cases/handoff_empty_view.txt twe_lane/twe_lane.lef twe_lane/twe_lane_TT.spef,$(CHECKS)/cases/handoff_empty_view.log,$(SCRIPT_FAILURE))
+	$(call expect_failure,handoff_missing_view,$(PYTHON) scripts/handoff_manifest.py --root $(CHECK_CASES)/handoff_views \
+	 --out $(CHECKS)/cases/handoff_missing_view.txt twe_lane/twe_lane.lef twe_lane/twe_lane_FF.spef,$(CHECKS)/cases/handoff_missing_view.log,$(SCRIPT_FAILURE))
+	$(call expect_failure,handoff_report_of_other_layout,$(PYTHON) scripts/handoff_manifest.py --root $(CHECK_CASES)/handoff_views \
+	 --out $(CHECKS)/cases/handoff_other_layout.txt --signed $(CHECK_CASES)/handoff_views/report_other_layout.json=$(CHECK_CASES)/handoff_views/twe_lane/twe_lane.lef \
+	 twe_lane/twe_lane.lef,$(CHECKS)/cases/handoff_other_layout.log,$(SCRIPT_FAILURE))
+check-cases: check-handoff-cases
+
+# Toggle counts on bad dumps: missing, empty, unreadable, and a window of no cycles
+toggle_case = $(PYTHON) scripts/toggle_count.py --vcd $(1) --log $(CHECK_CASES)/toggle_$(2).log $(TOGGLE_DESIGN)
+.PHONY: check-toggle-cases
+check-toggle-cases:
+	@rm -f $(CHECKS)/cases/toggle_missing.vcd
+	$(call expect_failure,toggle_missing,$(call toggle_case,$(CHECKS)/cases/toggle_missing.vcd,window),$(CHECKS)/cases/toggle_missing.log,^toggles: FAIL$(comma) missing dump)
+	$(call expect_failure,toggle_empty,$(call toggle_case,$(CHECK_CASES)/toggle_empty.vcd,window),$(CHECKS)/cases/toggle_empty.log,^toggles: FAIL$(comma) empty dump)
+	$(call expect_failure,toggle_unparsable,$(call toggle_case,$(CHECK_CASES)/toggle_unparsable.vcd,window),$(CHECKS)/cases/toggle_unparsable.log,^toggles: FAIL$(comma) line [0-9]+: unreadable)
+	$(call expect_failure,toggle_no_cycles,$(call toggle_case,$(CHECK_CASES)/toggle_no_cycles.vcd,no_cycles),$(CHECKS)/cases/toggle_no_cycles.log,^toggles: FAIL$(comma) the window holds no cycles)
+check-cases: check-toggle-cases

@@ -76,7 +76,7 @@ synth-lane-depths: synth-lane-depth1 synth-lane-depth2 synth-lane-depth3
 
 # Layout stages
 # Every stage reads the flow scripts and the level's constraints, and keys on the stage before it.
-FLOW_FILES = $(wildcard flow/*.tcl)
+FLOW_FILES = $(wildcard flow/*.tcl) scripts/gds_rewrite.py
 LAYOUT_SETTINGS = $(LAYPNR_VERSION) $(PLATFORM_DIR) $(THREADS)
 
 LANE_ENV = LEVEL=twe_lane BUILD=$(BUILD)/twe_lane NETLIST=$(LANE_SYNTH)/synth.v SDC=$(LANE_SDC) PLATFORM_DIR=$(PLATFORM_DIR)
@@ -110,14 +110,15 @@ $(eval $(call layout_stage,cts-lane,twe_lane,cts,place-lane,$(LANE_ENV),$(LANE_S
 $(eval $(call layout_stage,route-lane,twe_lane,route,cts-lane,$(LANE_ENV),$(LANE_SDC)))
 $(eval $(call layout_stage,final-lane,twe_lane,finish,route-lane,$(LANE_ENV),$(LANE_SDC)))
 
-# Views of the routed lane, one session a corner
+# Views of the routed lane, one session a corner and one for the shift constraints
 # They go to a folder of their own beside the placed lane's abstract, and the top is built with them.
 views-lane_KEY := $(call hash_text,$(LAYOUT_SETTINGS) $(final-lane_KEY))$(call hash_files,$(FLOW_FILES) $(LANE_SDC))
 $(BUILD)/twe_lane/views.done.$(views-lane_KEY): | final-lane
 	@rm -f $(BUILD)/twe_lane/views.done.*
-	@for corner in slow typical fast; do \
+	@for corner in slow typical fast shift; do \
 	   echo "layout: $$corner views of the routed twe_lane"; \
-	   CORNER=$$corner $(LANE_ENV) $(LAYPNR) -exit -threads $(THREADS) flow/lane_views.tcl > $(BUILD)/twe_lane/views_$$corner.log 2>&1 \
+	   if [ $$corner = shift ]; then setting="CORNER=slow SIGNOFF_MODE=shift"; else setting="CORNER=$$corner"; fi; \
+	   env $$setting $(LANE_ENV) $(LAYPNR) -exit -threads $(THREADS) flow/lane_views.tcl > $(BUILD)/twe_lane/views_$$corner.log 2>&1 \
 	   || { tail -20 $(BUILD)/twe_lane/views_$$corner.log; echo "views of twe_lane failed"; exit 1; }; \
 	   grep -E '^views[:]' $(BUILD)/twe_lane/views_$$corner.log; \
 	 done
