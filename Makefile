@@ -14,13 +14,15 @@ all: place-lane place-top
 
 include tools/tools.mk
 include tools/checks.mk
+include tools/power.mk
+include tools/handoff.mk
 
-# Sign-off checks that need only the sources
+# Sign-off checks that need only the sources, coverage included since the RTL is frozen
 .PHONY: function-lane function-top
 function-lane:
-	signoff run signoff/twe_lane.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/twe_lane.function
+	signoff run signoff/twe_lane.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/twe_lane.function
 function-top:
-	signoff run signoff/holm_twe.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/holm_twe.function
+	signoff run signoff/holm_twe.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/holm_twe.function
 
 # Early sign-off: the lane on its placed layout, the top on its synthesized netlist
 .PHONY: early early-lane early-top
@@ -36,12 +38,16 @@ check-floorplan: place-lane
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_floorplan.py --level twe_lane --def $(BUILD)/twe_lane/4_place.def
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_floorplan.py --cases tests/cases/floorplan
 
-# Every level rebuilt and signed off, the lane first
-.PHONY: signoff
+# Every level rebuilt and signed off, the lane first, with the figures written to runs/signoff.csv
+# A release run compares its figures with that table, so it follows this target on the same build.
+.PHONY: signoff release
 signoff: final-lane views-lane final-top
-	signoff run signoff/twe_lane.toml -j $(THREADS) -D build=$(BUILD)
-	signoff run signoff/holm_twe.toml -j $(THREADS) -D build=$(BUILD) -D lane=$(BUILD)
+	signoff run signoff/twe_lane.toml -j $(THREADS) -D build=$(BUILD) --record
+	signoff run signoff/holm_twe.toml -j $(THREADS) -D build=$(BUILD) -D lane=$(BUILD) --record
 	$(MAKE) --no-print-directory own-checks
+release:
+	signoff run signoff/twe_lane.toml -j $(THREADS) -D build=$(BUILD) --release --out $(BUILD)/signoff/twe_lane.release
+	signoff run signoff/holm_twe.toml -j $(THREADS) -D build=$(BUILD) -D lane=$(BUILD) --release --out $(BUILD)/signoff/holm_twe.release
 
 # Continuous integration: every step runs, and the summary counts them
 CI_STEPS := tool-versions function-lane function-top place-lane equivalence-lane early-lane early-top check-floorplan
@@ -79,11 +85,18 @@ pictures-routed: final-lane final-top
 
 # IR drop maps of both levels at the power virus load, from the sign-off runs of make signoff
 # The lane's map has a scale of its own, since at the top's scale it is one flat color.
+IR_MAPS ?= doc/images
 .PHONY: ir-maps
 ir-maps:
-	@mkdir -p doc/images
+	@mkdir -p $(IR_MAPS)
 	$(PYTHON) scripts/ir_map.py --level twe_lane --run $(BUILD)/signoff/twe_lane --def $(BUILD)/twe_lane/final.def \
-	 --width 500 --scale-max 0.2 --out doc/images/twe_lane_ir.png
+	 --width 500 --scale-max 0.2 --out $(IR_MAPS)/twe_lane_ir.png
 	$(PYTHON) scripts/ir_map.py --level holm_twe --run $(BUILD)/signoff/holm_twe --def $(BUILD)/holm_twe/final.def \
 	 --lef $(BUILD)/twe_lane/views/twe_lane.lef --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
-	 --width 1600 --scale-max 3 --out doc/images/holm_twe_ir.png
+	 --width 1600 --scale-max 3 --out $(IR_MAPS)/holm_twe_ir.png
+
+# Cell counts of both levels, synthesized, placed and routed, and of the whole strip
+.PHONY: cell-counts
+cell-counts: final-lane final-top
+	$(PYTHON) scripts/cell_counts.py --lane $(LANE_SYNTH)/synth.v $(BUILD)/twe_lane/4_place.def $(BUILD)/twe_lane/final.def \
+	 --top $(TOP_SYNTH)/synth.v $(BUILD)/holm_twe/4_place.def $(BUILD)/holm_twe/final.def
