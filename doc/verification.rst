@@ -149,9 +149,11 @@ review that a run covers.
        a later failing tile is recorded.
      - R9
    * - ``test=power_virus``
-     - The power workload (see Power virus). Prints ``FIGURE
-       power_virus_tile_cycles`` and the window of the steady state as
-       ``FIGURE power_virus_from_ns`` and ``FIGURE power_virus_to_ns``.
+     - The power workload (see Power virus), 16 tiles. Prints ``FIGURE
+       power_virus_tile_cycles`` and the window of the steady state, from the
+       last W beat of tile 3 to that of tile 12, as ``FIGURE
+       power_virus_from_ns`` and ``FIGURE power_virus_to_ns``. The two tiles
+       after the window keep every lane reading until the window ends.
      - R3
    * - ``test=reset_clk``
      - ``rst_n`` alone, asserted between edges while a beat, a command and a
@@ -300,61 +302,95 @@ The price is the header: all masks are 0, so 4 rows of every 36 hold zeros. A
 mask can only change with more colors, which costs more than it gives, as
 above.
 
-The argument was checked on the RTL by counting, in a scratch copy of the top
-testbench, every bit change of every net in the steady-state window of a
-14-tile stream (10-tile for 132 rows) with AXI never back-pressured. The counts
-leave out the clock tree. Clock gating makes the lanes' clock activity follow
-their beat rate too, which favours the virus further.
+The argument is checked on the RTL by the toggle testbench
+``tests/power/holm_twe_toggle_tb.sv``, which streams one pattern (``+stream=``)
+into the top with AXI never back-pressured and the flush commands queued ahead,
+and fails unless every tile finishes with its expected row count. It dumps every
+net of ``holm_twe`` from the last W beat of tile 3 to that of tile 12 of a
+16-tile stream (tile 2 to tile 8 of 12 tiles for 132 rows). Two tiles follow
+the window, because in a 14-tile stream the lanes take their last beat about a
+tile before tile 12 leaves on W. ``scripts/toggle_count.py`` then counts every
+bit change in the window. A net is counted once, at the highest level at which
+it appears, so the nets between a lane and the top count elsewhere. Clock nets,
+the inside of the SRAM and clock gate models, and loop variables are left out.
+Clock gating makes the lanes' clock activity follow their beat rate too, which
+favours the virus further.
+
+The patterns built from P choose, for each pixel, a color c that is P or ~P by
+the parity of k + (p / 2) + (p mod 2) + t. The two-color pattern adds p / 4 to
+the sum, so that each color word is the inverse of the one before, and has the
+samples c, ~c, c, ~c. An all-distinct pixel has the samples c, ~c^1, c^2, ~c^3,
+and in the pattern of one pixel in four it is every pixel p with p mod 4 = 0.
+The pattern with equal words uses P in even beats and ~P in odd ones, in every
+lane and tile. The random patterns come from the testbench model with seed 1.
+
+``make toggles`` reproduces the table below, whose figures were made on commit
+319eb7f with ``rtl/`` and ``tb/`` as committed and the toggle testbench, the
+script and the make include not yet committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 12 12 12 12
+   :widths: 40 16 11 11 11 11
 
    * - stream
+     - ``+stream=``
      - cycles a tile
      - toggles a cycle
      - in lanes
      - elsewhere
    * - virus pattern (``test=power_virus``)
+     - ``virus``
      - 36
-     - 20,525
-     - 12,795
-     - 7,730
+     - 18,842
+     - 12,309
+     - 6,533
    * - one color per pixel, inverted every beat, words equal
+     - ``inverted_beats``
      - 36
-     - 19,666
-     - 13,448
-     - 6,218
+     - 15,201
+     - 12,622
+     - 2,579
    * - one random color per pixel
+     - ``random_uniform``
      - 36
-     - 14,301
-     - 8,933
-     - 5,367
+     - 13,113
+     - 8,590
+     - 4,523
    * - two colors per pixel, P and its inverse in turn
+     - ``two_colors``
      - 68
-     - 15,881
-     - 10,007
-     - 5,874
+     - 14,340
+     - 7,915
+     - 6,425
    * - one pixel in four all-distinct with inverse colors, others one color
+     - ``quarter_distinct``
      - 60
-     - 17,554
-     - 10,993
-     - 6,560
+     - 15,888
+     - 10,537
+     - 5,351
    * - all-distinct with inverse colors (P, ~P^1, P^2, ~P^3)
+     - ``distinct_inverse``
      - 132
-     - 17,520
-     - 9,319
-     - 8,201
+     - 15,288
+     - 8,499
+     - 6,789
    * - all-distinct random colors
+     - ``random_distinct``
      - 132
-     - 10,044
-     - 5,297
-     - 4,747
+     - 8,743
+     - 4,831
+     - 3,912
    * - random mixed tiles
-     - 94
-     - 11,521
-     - 6,883
-     - 4,638
+     - ``random_mixed``
+     - 94.2
+     - 10,308
+     - 6,499
+     - 3,809
+
+The virus leads the next pattern, one pixel in four all-distinct, by 19%. The
+pattern with equal words toggles slightly more inside the lanes than the virus
+(12,622 against 12,309 a cycle), but its rows are all equal, so staging and W
+hardly toggle and its total is 19% below the virus's.
 
 Readings of the interface
 -------------------------
@@ -515,9 +551,11 @@ Not covered
 * Some mutants of the sign-off change no port, so no run can catch them:
 
   * A clock gate held open during reset in front of a data register without
-    reset, such as the lane's input data register or a FIFO entry. The
-    register only loads more often, and its content is never used before a
-    beat or a push writes it.
+    reset, such as the lane's input data register, its equality stage, a FIFO
+    entry or an output word register. The register only loads more often, and
+    its content is never used before a beat or a push writes it. For an output
+    word register, the lane's ``out_data`` differs while ``out_valid`` is low,
+    which the lane output protocol leaves open.
   * The write enable of a staging SRAM stuck high. The SRAM then writes the
     write bus into each row that the AXI writer reads, after the read. Every
     row of a bank is written again for the next tile before it is read again.
@@ -529,6 +567,11 @@ Not covered
 
 * A lane mutant that lowers ``tb_ready`` when a word is popped in the cycle in
   which the input beat completes a word, and the store would then be exactly
-  full, is not caught. The store still never overflows, and the interface
-  promises the lane's rate only with a drain that grants within 6 edges,
-  under which the store holds at most 2 words.
+  full, is not caught. The store still never overflows. A tile with one color
+  per pixel that starts with an empty store never fills the store that far,
+  whatever the drain does, so its 16-cycle read is the same. The mutant slows
+  the read only when words of the tile before are still in the store, and
+  there the lane as built also takes up to 21 cycles after sparse, dense,
+  mixed, palette and near-color tiles (Holm-TWE mutant survivors, Reservation
+  survivor). Tile-buffer data port does not say whether its 16-cycle read
+  needs an empty store, so no run checks the read after such a tile.

@@ -1128,8 +1128,9 @@ module holm_twe_tb;
   task automatic test_power_virus();
     int first;
     real mean;
-    stream(KIND_VIRUS, 14, first);
-    print_intervals(first, first + 13);
+    // Stream two tiles past the window, so that the lanes never run dry inside it
+    stream(KIND_VIRUS, 16, first);
+    print_intervals(first, first + 15);
     mean = mean_interval(first + 3, first + 12);
     $display("FIGURE power_virus_tile_cycles %s", number_text(mean));
     $display("FIGURE power_virus_from_ns %0d", int'(tile_last_w_time[(first + 3) % SLOTS]));
