@@ -173,51 +173,83 @@ The reset synchronizers are not in any chain.
 Delivered views
 ---------------
 
-Both levels are routed, and every view comes from the routed layout.
-``make views-lane`` and ``make views-top`` write them into
-``build/twe_lane/views/`` and ``build/holm_twe/views/``, each timing view in
-a session of its own with only its corner loaded, and from the constraints
-without their port drivers, so that a view carries no driver delay in its
-arcs.
+Both levels are routed, and every view comes from the routed layout. ``make
+handoff`` rebuilds whatever is out of date and collects the views into
+``build/handoff/``, with a folder for each level (``twe_lane/`` and
+``holm_twe/``) and one for the power-virus vectors (``vectors/``). Each
+Liberty and SPEF file is written in a session of its own with only its corner
+loaded, and the Liberty views come from the constraints without their port
+drivers, so that a view carries no driver delay in its arcs.
+
+In the table, ``LEVEL`` stands for ``twe_lane`` or ``holm_twe``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 41 41
+   :widths: 12 24 18 46
 
    * - view
-     - lane ``twe_lane``
-     - top ``holm_twe``
+     - file
+     - corner or mode
+     - use
    * - GDS
-     - ``build/twe_lane/final.gds``, routed and filled
-     - ``build/holm_twe/final.gds``, routed and filled, with the lane's GDS
-       merged in
+     - ``LEVEL.gds``
+     -
+     - Routed and filled layout. The top's GDS has the lane's merged in.
    * - LEF
-     - ``twe_lane.lef``, every layer up to M6 closed over the lane
-     - ``holm_twe.lef``, every layer up to M9 closed, with the supply pins
-       on the M9 straps
+     - ``LEVEL.lef``
+     -
+     - Abstract for placement and routing. The lane closes every layer up
+       to M6, and the top every layer up to M9, with its supply pins on the
+       M9 straps.
    * - Liberty
-     - ``twe_lane_SS.lib``, ``_TT.lib`` and ``_FF.lib`` at SS (0.63 V,
-       100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C), with the built clock
-       tree on extracted wires
-     - ``holm_twe_SS.lib``, ``_TT.lib`` and ``_FF.lib``, the same way
+     - ``LEVEL_SS.lib``
+     - SS (0.63 V, 100 C)
+     - Setup timing, with the built clock tree on extracted wires.
+   * -
+     - ``LEVEL_TT.lib``
+     - TT (0.7 V, 25 C)
+     - Typical timing and power.
+   * -
+     - ``LEVEL_FF.lib``
+     - FF (0.77 V, 0 C)
+     - Hold timing.
    * - netlist
-     - ``twe_lane.v``, the routed lane with its scan chains
-     - ``holm_twe.v``, the routed top with ``twe_lane`` and the SRAM as
-       cells
+     - ``LEVEL.v``
+     -
+     - Routed netlist with its scan chains, for LVS, flat timing and
+       gate-level simulation. The top's netlist has ``twe_lane`` and the
+       SRAM as cells.
    * - SPEF
-     - ``twe_lane.spef``, extracted from the routed lane
-     - ``holm_twe.spef``, the top's own nets
+     - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - SS, TT, FF
+     - Parasitics for flat timing at that corner. The top's files hold its
+       own nets only.
    * - SDC
-     - ``constraints/twe_lane.sdc`` for ``func`` and ``shift``
-     - ``holm_twe_func.sdc`` and ``holm_twe_shift.sdc``, written from
-       ``constraints/holm_twe.sdc`` with the tree built
+     - ``LEVEL_func.sdc``
+     - ``func``
+     - Functional mode at 1.0 GHz with ``scan_en`` held at 0, written with
+       the tree built and the port drivers in.
+   * -
+     - ``LEVEL_shift.sdc``
+     - ``shift``
+     - Scan shift at 100 MHz with ``scan_en`` held at 1.
+   * - IR map
+     - ``LEVEL_ir.png``
+     -
+     - Static IR drop at the power virus's power, from the sign-off run.
+
+The kit has one set of extraction rules, so the three SPEF files of a level
+hold nearly the same values. ``MANIFEST.txt`` gives the SHA-256, size and path
+of every file and the commit they were built from, marked when the working
+tree held uncommitted changes. Check the files against it when you receive
+them.
 
 The lane's timing views give a clock insertion of 172.9 to 214.4 ps at SS and
 103.3 to 129.9 ps at FF. The top's tree reaches each lane's ``clk`` pin 223.5
 to 235.2 ps after the ``clk`` port at SS, and the lanes' registers are then
 clocked within 11.5 ps of the top's (``runs/flat_timing.rst``). To time the
-chip flat, read ``twe_lane.v`` and ``twe_lane.spef`` under each lane instance,
-as ``scripts/flat_timing.tcl`` does.
+chip flat, read ``twe_lane.v`` and the lane's SPEF of your corner under each
+lane instance, as ``scripts/flat_timing.tcl`` does.
 
 The staging SRAM has a timing view at the typical corner only, so every figure
 on a path through an SRAM, in the delivered views too, is an estimate.
@@ -232,3 +264,36 @@ more, are given with the description of the testbench runs. The routed lane
 draws 5.89 mW at TT on it, and the whole block 151.8 mW, of which the SRAMs
 count 5 mW each on top of their own power. Use this run when you analyse the
 chip's grid around the block.
+
+``make vectors`` runs the top testbench on the routed netlists of both
+levels without their fill and tap cells, with the kit's cell models and the
+SRAM model, without delays and from an unknown start state. ``clk`` runs at
+1.0 GHz and ``ring_clk`` at 10.004 ns. The window runs from the last W beat of
+the fourth tile of the stream to that of the thirteenth, nine tiles of 36
+cycles, which is 261 ns to 585 ns of the run. Sign-off takes the power of both
+levels over the same window. The files are in ``build/handoff/vectors/``.
+
+======================  ============================  =========================================
+file                    scope                         contents
+======================  ============================  =========================================
+``holm_twe_ports.vcd``  ``holm_twe_tb.dut``           every port of ``holm_twe``, from the
+                                                      window's start to its end
+``holm_twe.saif``       ``holm_twe_tb/dut``           switching activity of every net of the
+                                                      top, the lanes' nets under ``u_lane0``
+                                                      to ``u_lane7``
+``twe_lane.saif``       ``holm_twe_tb/dut/u_lane0``   switching activity of lane 0, the lane
+                                                      that sign-off takes for the lane's power
+``window.txt``                                        ``power_virus_from_ns`` and
+                                                      ``power_virus_to_ns`` of the run
+======================  ============================  =========================================
+
+Both file kinds use a time scale of 1 ps. The VCD keeps the run's own time, so
+it starts at 261000 with every port's value and ends at 585000, and each SAIF
+file covers 324000 ps. To replay the vectors at chip level, point your tool at
+``holm_twe_ports.vcd``, strip the scope ``holm_twe_tb.dut`` and map it to
+your instance of ``holm_twe``, and take the time from 261000 to 585000 ps.
+This drives the block's ports exactly as in the run, so the block's netlist
+and your own logic around it can be simulated or analysed together. Where
+your tool takes activity instead of vectors, read ``holm_twe.saif`` with the
+path ``holm_twe_tb/dut`` stripped for the block, or ``twe_lane.saif`` with
+``holm_twe_tb/dut/u_lane0`` stripped for one lane.
