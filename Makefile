@@ -82,6 +82,7 @@ pictures: place-lane place-top
 pictures-routed: final-lane final-top
 	convert $(BUILD)/twe_lane/final.png -resize 500x doc/images/twe_lane_routed.png
 	convert $(BUILD)/holm_twe/final.png -resize 1600x doc/images/holm_twe_routed.png
+	convert $(BUILD)/holm_twe/final.png -resize 800x doc/images/holm_twe_routed_small.png
 
 # IR drop maps of both levels at the power virus load, from the sign-off runs of make signoff
 # The lane's map has a scale of its own, since at the top's scale it is one flat color.
