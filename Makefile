@@ -41,7 +41,7 @@ check-floorplan: place-lane
 # Every level rebuilt and signed off, the lane first, with the figures written to runs/signoff.csv
 # A release run compares its figures with that table, so it follows this target on the same build.
 .PHONY: signoff release
-signoff: final-lane views-lane final-top
+signoff: final-lane views-lane final-top views-top
 	signoff run signoff/twe_lane.toml -j $(THREADS) -D build=$(BUILD) --record
 	signoff run signoff/holm_twe.toml -j $(THREADS) -D build=$(BUILD) -D lane=$(BUILD) --record
 	$(MAKE) --no-print-directory own-checks
