@@ -225,28 +225,28 @@ takes in place of the original, in both the lane and the top bench.
 Last results
 ------------
 
-The last ``make own-checks`` ran on the build of commit a87903a, after the
-whole sign-off runs of both levels made by the steps of ``make signoff``. It ended with
-``8 passed, 0 failed`` in about two minutes.
+The last ``make own-checks`` ran inside ``make signoff`` on the release build
+of commit 3c811ac, after the whole sign-off runs of both levels. It ended with
+``8 passed, 0 failed``. The same checks on the build of commit 10ec444, whose
+layouts are the same bytes, gave the same figures.
 
 =====================  ==============================================================
 check                  result
 =====================  ==============================================================
-``check-slvt``         PASS, lane 36 SLVT of 25,191 cells (0.14%), top with eight
-                       lanes 1.70% of 266,879 cells
-``check-ir``           PASS, VDD (0.0987 + 1.1556) x 1.25 = 1.568%, VSS (0.1023 +
-                       1.0830) x 1.25 = 1.482%, at most 3%
-``check-scan-lane``    PASS, chain 0 of 1,292 flops kept, chains 1 to 4 of 1,293
-                       inverted, 257 or 258 bits each with none wrong
+``check-slvt``         PASS, lane 39 SLVT of 25,141 cells (0.16%), top with eight
+                       lanes 1.94% of 266,929 cells
+``check-ir``           PASS, VDD (0.1037 + 1.1040) x 1.25 = 1.510%, VSS (0.1081 +
+                       1.0817) x 1.25 = 1.487%, at most 3%
+``check-scan-lane``    PASS, all 5 chains of the routed lane, none wrong
 ``check-scan-top``     PASS, all 48 chains of the routed top with the routed lane
                        in each lane instance, none wrong
 ``check-xprop``        PASS on the lane RTL, top RTL, routed lane and routed top.
                        After reset every ready output is 1 and every valid and done
                        output is 0
 ``check-latency``      PASS, at most 6 cycles in both runs
-``check-flat``         PASS, setup +62.4 ps at SS and hold +8.5 ps at FF in both
-                       modes, 50.9 ps of clk skew over all 59,946 sinks at SS
-``check-cases``        PASS, each of the 26 bad cases fails with its own verdict
+``check-flat``         PASS, setup +50.5 ps at SS and hold +7.9 ps at FF in both
+                       modes, 46.0 ps of clk skew over all 59,946 sinks at SS
+``check-cases``        PASS, each of the 33 bad cases fails with its own verdict
 =====================  ==============================================================
 
 Not covered

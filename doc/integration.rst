@@ -130,6 +130,32 @@ Your ring master must follow these rules:
 * Expect no answer to a request that a ``ring_rst_n`` reset cuts off. The access
   is then done completely or not at all.
 
+Port budgets
+------------
+
+Every port is timed against the mean clock arrival at the block's own
+registers, which the constraints find as the register nearest that mean
+once the clock tree is built (the reference register). Your side of each
+port gets the rest of the cycle. Inputs may change as early as the clock edge
+at that reference (a minimum delay of 0), and outputs hold until it.
+
+===============================================  ============  ===========  ============
+ports                                            clock         input delay  output delay
+===============================================  ============  ===========  ============
+``tb_valid``, ``tb_data``, ``tb_flush_*``        ``clk``       450 ps
+``tb_ready``, ``tb_flush_ready``, ``tb_done_*``  ``clk``                    450 ps
+``axi_awready``, ``axi_wready``, ``axi_b*``      ``clk``       500 ps
+other AXI ports                                  ``clk``                    550 ps
+``ring_in_*``, ``ring_out_*``                    ``ring_clk``  4 ns         4 ns
+``scan_in``, ``scan_out`` in ``shift``           either        3 ns         3 ns
+===============================================  ============  ===========  ============
+
+In ``shift`` both clocks run at 100 MHz. Chains 0 to 46 shift on ``clk`` and
+chain 47 on ``ring_clk``. The resets are asynchronous at the ports and are
+bounded to 1 ns to each synchronizer's clear. Every crossing between ``clk``
+and ``ring_clk`` passes a synchronizer or a held word and is bounded to one
+``clk`` period.
+
 Power and bumps
 ---------------
 
@@ -142,11 +168,16 @@ sites. Each bump feeds the two or three M9 straps of its rail under its 16 um
 pad, with 400 feed points in all, which the top's power grid step lists beside
 the layout (``build/holm_twe/bumps.csv``).
 
+At the power virus the block draws 158.4 mW at TT (0.7 V), so each rail
+carries about 226 mA, or 283 mA at 1.25 times that power, an average of about
+19 mA a bump. Both figures are estimates, because each SRAM counts 5 mW on top
+of its Liberty power.
+
 The block's IR drop is analysed with ideal sources at these feed points, so the
 drop in the package and the bumps comes on top of it. The lane's share of the
 limit is 0.5% and the top's 1.9%. At the power virus's own power the lane
-drops 0.099% on VDD and 0.102% on VSS, and the top 1.16% and 1.08%, so the
-block uses 1.57% and 1.48% of the 3% at 1.25 times that power. The maps are in
+drops 0.104% on VDD and 0.108% on VSS, and the top 1.10% and 1.08%, so the
+block uses 1.51% and 1.49% of the 3% at 1.25 times that power. The maps are in
 ``doc/images/holm_twe_ir.png`` and ``doc/images/twe_lane_ir.png``.
 
 Scan
@@ -244,10 +275,11 @@ of every file and the commit they were built from, marked when the working
 tree held uncommitted changes. Check the files against it when you receive
 them.
 
-The lane's timing views give a clock insertion of 172.9 to 214.4 ps at SS and
-103.3 to 129.9 ps at FF. The top's tree reaches each lane's ``clk`` pin 223.5
-to 235.2 ps after the ``clk`` port at SS, and the lanes' registers are then
-clocked within 11.5 ps of the top's (``runs/flat_timing.rst``). To time the
+The lane's timing views give a clock insertion of 173.1 to 213.1 ps at SS and
+103.4 to 129.9 ps at FF. The top's tree reaches each lane's ``clk`` pin 207.6
+to 221.6 ps after the ``clk`` port at SS, and the lanes' registers are then
+clocked within 7.2 ps of the top's, on average (flat timing of the release
+build, ``runs/flat_timing.rst``). To time the
 chip flat, read ``twe_lane.v`` and the lane's SPEF of your corner under each
 lane instance, as ``scripts/flat_timing.tcl`` does.
 
@@ -261,7 +293,7 @@ The power virus is the testbench run ``test=power_virus`` in the top and lane
 testbenches, the run that draws the most current with AXI never
 back-pressured. Its sample pattern, and the reason why no other pattern draws
 more, are given with the description of the testbench runs. The routed lane
-draws 5.89 mW at TT on it, and the whole block 151.8 mW, of which the SRAMs
+draws 6.68 mW at TT on it, and the whole block 158.4 mW, of which the SRAMs
 count 5 mW each on top of their own power. Use this run when you analyse the
 chip's grid around the block.
 

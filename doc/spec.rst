@@ -749,18 +749,27 @@ The plan estimated each lane at about 28,000 cells and the top at about
 set each level's planned count at twice its estimate, 56,000 for the lane and
 28,000 for the top.
 
-========  ==================  ===================================================
-level     synthesized         placed, without tap cells
-========  ==================  ===================================================
-lane      17,089              19,338
-top       22,747 and 8 SRAMs  33,336, with 4,859 port buffers
-encoder   159,459             188,040
-========  ==================  ===================================================
+The counts of the release build, from ``make cell-counts``, are below. Tap
+cells are counted apart, fill cells are left out, and each lane and SRAM in
+the top counts as a block, not as cells. The strip counts the top's own
+cells and eight routed lanes.
 
-The top is above its estimate because the drain's eight 512-bit chain
-registers, the staging write register and their selections alone take about
-13,900 cells. The routed lane adds its clock tree and hold buffers, and the
-top's own are still to come.
+========  ===========  =========  =========  ===========
+level     synthesized  placed     routed     tap cells
+========  ===========  =========  =========  ===========
+lane      17,089       19,710     25,141     1,082
+top       22,747       37,486     65,801     5,350
+strip     159,459      195,166    266,929    14,006
+========  ===========  =========  =========  ===========
+
+The strip's routed count is 12% above the estimate of 238,000. The top is
+above its estimate because the drain's eight 512-bit chain registers, the
+staging write register and their selections alone take about 13,900 cells at
+synthesis, and because routing adds a port buffer to each of its 4,000 or so
+tile-buffer inputs and hold buffers on the chain links and the tile-buffer
+paths. The lane is below its estimate at synthesis, and its clock tree, hold
+and repair buffers take it to 25,141 routed. The cell counts follow the
+function and are left as they are.
 
 The base cells are LVT. SLVT is allowed on at most 35% of the cells of each
 level, counted by the project's own script.
@@ -868,8 +877,8 @@ share it, because their drops add:
 ==============================================  ===========  =============================
 part                                            share        measured
 ==============================================  ===========  =============================
-lane, from its M6 strap pins to its cells       0.5%         0.099% on VDD, 0.102% on VSS
-top, from the bumps to the lane pins and its    1.9%         1.16% on VDD, 1.08% on VSS
+lane, from its M6 strap pins to its cells       0.5%         0.104% on VDD, 0.108% on VSS
+top, from the bumps to the lane pins and its    1.9%         1.10% on VDD, 1.08% on VSS
 own cells
 ==============================================  ===========  =============================
 
@@ -877,8 +886,9 @@ The top takes the larger share because most of the resistance between a bump
 and a lane cell is in the top's lateral path through M9, M8 and M7. Each SRAM
 counts 5 mW. The power virus is the run with the most current with AXI never
 back-pressured, and it is the power workload of both levels. The routed lane
-draws 5.89 mW at TT on it, and the top with its lanes and SRAMs 151.8 mW.
-Added and taken at 1.25 times, the drops are 1.57% on VDD and 1.48% on VSS.
+draws 6.68 mW at TT on it, and the top with its lanes and SRAMs 158.4 mW.
+Added and taken at 1.25 times, the drops are 1.51% on VDD and 1.49% on VSS
+(release build of commit 3c811ac).
 
 Test
 ----

@@ -324,9 +324,9 @@ and in the pattern of one pixel in four it is every pixel p with p mod 4 = 0.
 The pattern with equal words uses P in even beats and ~P in odd ones, in every
 lane and tile. The random patterns come from the testbench model with seed 1.
 
-``make toggles`` reproduces the table below, whose figures were made on commit
-319eb7f with ``rtl/`` and ``tb/`` as committed and the toggle testbench, the
-script and the make include not yet committed.
+``make toggles`` reproduces the table below. Its figures come from the run
+of ``make toggles`` in the release clone of commit 3c811ac, which gave the
+same counts as the first run on commit 319eb7f.
 
 .. list-table::
    :header-rows: 1
@@ -575,3 +575,9 @@ Not covered
   mixed, palette and near-color tiles (Holm-TWE mutant survivors, Reservation
   survivor). Tile-buffer data port does not say whether its 16-cycle read
   needs an empty store, so no run checks the read after such a tile.
+
+* Streams of equal tiles in which some lanes are all-distinct and the others
+  one color are not checked for rate. In a scratch copy of the top testbench,
+  such a stream of 48-row tiles ran at 65.2 cycles a tile, and one of 60-row
+  tiles at 64.4, where one row a cycle would give 48 and 60. The cause has not
+  been analysed. The stated throughput targets, 36 and 132 cycles, are met.

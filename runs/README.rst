@@ -29,6 +29,10 @@ top, M8 and M9 2 um    706ba47              sign-off          93.1       0      
 lane depth 3           706ba47              sign-off          123.9      0          8.0     0         0      4,013     25,191
 lane depth 3           a87903a              sign-off          123.9      0          8.0     0         0      4,013     25,191
 top, hold ECO          a87903a              sign-off          93.1       0          6.8     0         0      8,035     --
+lane depth 3           10ec444              sign-off          125.7      0          8.0     0         0      4,011     25,141
+top, port hold         10ec444              sign-off          54.4       0          9.7     0         0      8,119     --
+lane depth 3           3c811ac              release           125.7      0          8.0     0         0      4,011     25,141
+top, port hold         3c811ac              release           54.4       0          9.7     0         0      8,119     --
 =====================  ===================  ================  =========  =========  ======  ========  =====  ========  ======
 
 Hold is not timed before the clock tree is built, and DRC only on a routed
@@ -61,3 +65,12 @@ Records
   insertion and skew across the lane boundary.
 * ``lane_port_budgets.rst``: the lane's port budgets, derived from the top
   floorplan, and the early sign-off run that holds the lane to them.
+* ``top_port_hold.rst``: why the flow read the AXI input hold 13 ps better
+  than sign-off, the constraints read on priced wires, and the ECO margin
+  taken from both timers.
+* ``gds_repeat.rst``: the GDS written without time stamps, and two builds of
+  the lane's GDS from one database with one checksum.
+* ``mutants.rst``: the six surviving mutants of both levels, and why no test
+  of the interface reaches them.
+* ``release.rst``: ``make signoff`` in one invocation from a fresh clone, the
+  release runs of both levels and the hand-off, on the release commit.

@@ -5,34 +5,34 @@ holm_twe,bench_power_virus_tile_cycles,36
 holm_twe,bench_power_virus_to_ns,585
 holm_twe,bench_top_lane_read_cycles,16
 holm_twe,bench_uniform_tile_cycles,36
-holm_twe,cell_area_um2,8035.42
+holm_twe,cell_area_um2,8118.93
 holm_twe,core_area_um2,100845
 holm_twe,die_area_um2,101839
 holm_twe,excepted_endpoints,356
 holm_twe,exceptions,10
-holm_twe,hold_slack_ns,0.006783
+holm_twe,hold_slack_ns,0.009668
 holm_twe,max_delays_ns,1
 holm_twe,period_ns,1
-holm_twe,power_mw,151.817
-holm_twe,setup_slack_ns,0.0931
+holm_twe,power_mw,158.404
+holm_twe,setup_slack_ns,0.054441
 holm_twe,synth_cells,22747
 holm_twe,timed_endpoints,45110
-holm_twe,wire_length_um,821274
+holm_twe,wire_length_um,824579
 twe_lane,bench_distinct_tile_cycles,132
 twe_lane,bench_power_virus_from_ns,261
 twe_lane,bench_power_virus_tile_cycles,36
 twe_lane,bench_power_virus_to_ns,585
 twe_lane,bench_top_lane_read_cycles,16
 twe_lane,bench_uniform_tile_cycles,36
-twe_lane,cell_area_um2,4013.12
+twe_lane,cell_area_um2,4010.52
 twe_lane,core_area_um2,6571.5
 twe_lane,die_area_um2,6750.66
 twe_lane,excepted_endpoints,0
 twe_lane,exceptions,2
-twe_lane,hold_slack_ns,0.007992
+twe_lane,hold_slack_ns,0.007977
 twe_lane,period_ns,1
-twe_lane,power_mw,5.89324
-twe_lane,setup_slack_ns,0.123877
+twe_lane,power_mw,6.68029
+twe_lane,setup_slack_ns,0.125742
 twe_lane,synth_cells,17089
 twe_lane,timed_endpoints,26936
-twe_lane,wire_length_um,140285
+twe_lane,wire_length_um,140349

@@ -98,3 +98,32 @@ drop (0.099% VDD, 0.102% VSS in its run of the same commit), the total at
 1.25 times the power virus's power is 1.57% on VDD and 1.48% on VSS, against
 3% (``make check-ir``). The grid took no signal tracks, since the top routes
 nothing above M7, and the whole run's DRC check passed on it.
+
+Release build
+-------------
+
+The release build (commit 3c811ac, ``make signoff`` in a fresh clone) has the
+same grid. The power virus now streams two tiles past its window, so the lanes
+read through the whole window, and the lane's own power rose from 5.89 to
+6.68 mW and the top's from 151.8 to 158.4 mW:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed
+   drop/VDD: 1.104 % (at most 1.9), 7.73 mV at clkbuf_0__13510_ (399.114, 10.53)
+   drop/VSS: 1.0817 % (at most 1.9), 7.57 mV at clkbuf_leaf_2__13510_ (339.498, 4.32)
+
+The hot spot is the south center, under the drain's last stage and the AXI
+band, 40 um south of the nearest bump row. It was cleared by straps and vias:
+M8 and M9 filled with 2 um straps at 6 um (fifth attempt), each joined to the
+layer below by via arrays at every crossing. The worst point of each rail is
+now a clock buffer of the AXI writer's gated W data tree, with the tree's
+other buffers beside it. At 1.104% and 1.082% against the top's share of
+1.9%, the clock buffers there were not spread further. Timing in both modes
+after the grid, from the same release run: setup +54.4 ps at SS and hold
++9.7 ps at FF in ``func``, setup +116.0 ps and hold +9.7 ps in ``shift``,
+with no miss at any corner.
+
+The IR maps of both levels at this load, with the worst point of each rail
+marked, are ``doc/images/holm_twe_ir.png`` and ``doc/images/twe_lane_ir.png``,
+drawn by ``make ir-maps`` from the release runs.
