@@ -31,8 +31,8 @@ lane depth 3           a87903a              sign-off          123.9      0      
 top, hold ECO          a87903a              sign-off          93.1       0          6.8     0         0      8,035     --
 lane depth 3           10ec444              sign-off          125.7      0          8.0     0         0      4,011     25,141
 top, port hold         10ec444              sign-off          54.4       0          9.7     0         0      8,119     --
-lane depth 3           3c811ac              release           125.7      0          8.0     0         0      4,011     25,141
-top, port hold         3c811ac              release           54.4       0          9.7     0         0      8,119     --
+lane depth 3           3c811ac              sign-off          125.7      0          8.0     0         0      4,011     25,141
+top, port hold         3c811ac              sign-off          54.4       0          9.7     0         0      8,119     --
 =====================  ===================  ================  =========  =========  ======  ========  =====  ========  ======
 
 Hold is not timed before the clock tree is built, and DRC only on a routed
