@@ -226,9 +226,9 @@ Last results
 ------------
 
 The last ``make own-checks`` ran inside ``make signoff`` on the release build
-of commit 3c811ac, after the whole sign-off runs of both levels. It ended with
-``8 passed, 0 failed``. The same checks on the build of commit 10ec444, whose
-layouts are the same bytes, gave the same figures.
+of commit cd26b5c, after the whole sign-off runs of both levels. It ended with
+``8 passed, 0 failed``. The same checks on the builds of commits 10ec444 and
+3c811ac, whose layouts are the same bytes, gave the same figures.
 
 =====================  ==============================================================
 check                  result

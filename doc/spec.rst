@@ -888,7 +888,7 @@ counts 5 mW. The power virus is the run with the most current with AXI never
 back-pressured, and it is the power workload of both levels. The routed lane
 draws 6.68 mW at TT on it, and the top with its lanes and SRAMs 158.4 mW.
 Added and taken at 1.25 times, the drops are 1.51% on VDD and 1.49% on VSS
-(release build of commit 3c811ac).
+(release build of commit cd26b5c).
 
 Test
 ----

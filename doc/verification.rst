@@ -325,8 +325,8 @@ The pattern with equal words uses P in even beats and ~P in odd ones, in every
 lane and tile. The random patterns come from the testbench model with seed 1.
 
 ``make toggles`` reproduces the table below. Its figures come from the run
-of ``make toggles`` in the release clone of commit 3c811ac, which gave the
-same counts as the first run on commit 319eb7f.
+of ``make toggles`` in the release clone of commit cd26b5c, which gave the
+same counts as the runs on commits 319eb7f and 3c811ac.
 
 .. list-table::
    :header-rows: 1

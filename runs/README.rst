@@ -33,11 +33,14 @@ lane depth 3           10ec444              sign-off          125.7      0      
 top, port hold         10ec444              sign-off          54.4       0          9.7     0         0      8,119     --
 lane depth 3           3c811ac              sign-off          125.7      0          8.0     0         0      4,011     25,141
 top, port hold         3c811ac              sign-off          54.4       0          9.7     0         0      8,119     --
+lane depth 3           cd26b5c              release           125.7      0          8.0     0         0      4,011     25,141
+top, port hold         cd26b5c              release           54.4       0          9.7     0         0      8,119     --
 =====================  ===================  ================  =========  =========  ======  ========  =====  ========  ======
 
 Hold is not timed before the clock tree is built, and DRC only on a routed
-layout, so those columns are empty for the earlier stages. Sign-off rows give
-sign-off's figures, with hold at FF and the cell area without fill, taps,
+layout, so those columns are empty for the earlier stages. Release rows come
+from the whole sign-off runs with the release bars (``make release``). Sign-off
+and release rows give sign-off's figures, with hold at FF and the cell area without fill, taps,
 lanes and SRAMs, and the lane's cells without fill and taps. The placed cell counts leave out
 the tap cells (1,082 in the depth 2 lane and 5,295 in the top on the first
 strip, 1,444 and 7,244 on the six-to-one strip) and count each lane and
@@ -73,4 +76,5 @@ Records
 * ``mutants.rst``: the six surviving mutants of both levels, and why no test
   of the interface reaches them.
 * ``release.rst``: ``make signoff`` in one invocation from a fresh clone, the
-  release runs of both levels and the hand-off, on the release commit.
+  release runs of both levels and the hand-off, on the release commit
+  cd26b5c, with the earlier attempt and the release candidate 3c811ac.

@@ -271,7 +271,9 @@ at its time limit with no answer and it counted as a survivor, and the
 replacement that the whole run had drawn for it (top 32, caught) was left out.
 That left the top at 26 of 30 (86.7%), just above the bar, where one more
 undecided proof would fail ``mutants``. The survivors of the top runs are 17,
-20, 22 and 27.
+20, 22 and 27. Both whole runs of the release build of commit cd26b5c
+(``make signoff`` and ``make release``, ``runs/release.rst``) ended the same
+way, with top 27 undecided and the top at 26 of 30.
 
 The four-state simulator was not run, since this work changed no testbench.
 The scratch copies of the testbenches used for the measurements above are not

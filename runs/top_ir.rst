@@ -102,8 +102,9 @@ nothing above M7, and the whole run's DRC check passed on it.
 Release build
 -------------
 
-The release build (commit 3c811ac, ``make signoff`` in a fresh clone) has the
-same grid. The power virus now streams two tiles past its window, so the lanes
+The release candidate's build (commit 3c811ac, ``make signoff`` in a fresh
+clone) has the same grid, and the release build of commit cd26b5c gave the
+same layout and the same drop. The power virus now streams two tiles past its window, so the lanes
 read through the whole window, and the lane's own power rose from 5.89 to
 6.68 mW and the top's from 151.8 to 158.4 mW:
 
@@ -126,4 +127,5 @@ with no miss at any corner.
 
 The IR maps of both levels at this load, with the worst point of each rail
 marked, are ``doc/images/holm_twe_ir.png`` and ``doc/images/twe_lane_ir.png``,
-drawn by ``make ir-maps`` from the release runs.
+drawn by ``make ir-maps`` from the candidate's sign-off runs. ``make handoff``
+drew them again from the release run's reports, and they are the same bytes.
