@@ -169,7 +169,11 @@ Top mutant 27 was undecided in both whole runs of this build, ``make
 signoff`` and ``make release``. Its proof ended at sign-off's time limit with
 no answer, so it counted as a survivor, and the top's draw stands at 26 of 30
 (86.7%), the least count that meets the bar of 85%. The candidate's machine
-had proved it equivalent (27 of 30). ``runs/mutants.rst`` describes this mutant.
+had proved it equivalent (27 of 30). ``runs/mutants.rst`` describes this
+mutant. A trial of ``signoff run --only mutants`` on the top with
+``patience = 3`` in a scratch copy of the configuration gave the proof the
+same time limit, and the trial was stopped once that was seen. The committed
+configuration does not set ``patience``.
 
 Figures
 -------
