@@ -275,3 +275,14 @@ check-toggle-cases:
 	$(call expect_failure,toggle_unparsable,$(call toggle_case,$(CHECK_CASES)/toggle_unparsable.vcd,window),$(CHECKS)/cases/toggle_unparsable.log,^toggles: FAIL$(comma) line [0-9]+: unreadable)
 	$(call expect_failure,toggle_no_cycles,$(call toggle_case,$(CHECK_CASES)/toggle_no_cycles.vcd,no_cycles),$(CHECKS)/cases/toggle_no_cycles.log,^toggles: FAIL$(comma) the window holds no cycles)
 check-cases: check-toggle-cases
+
+# Power-virus vectors on bad inputs: a short SAIF, a dump that starts late, an empty dump, a missing file, no window end
+vectors_case = $(call expect_failure,vectors_$(1),$(PYTHON) scripts/check_vectors.py --folder $(CHECK_CASES)/vectors_$(2) $(3) window.txt,$(CHECKS)/cases/vectors_$(1).log,$(SCRIPT_FAILURE))
+.PHONY: check-vectors-cases
+check-vectors-cases:
+	$(call vectors_case,short_saif,short_saif,twe_lane.saif)
+	$(call vectors_case,late_vcd,late_vcd,holm_twe_ports.vcd)
+	$(call vectors_case,empty_vcd,empty_vcd,holm_twe_ports.vcd)
+	$(call vectors_case,missing_saif,short_saif,holm_twe.saif)
+	$(call vectors_case,no_window_end,no_end,twe_lane.saif)
+check-cases: check-vectors-cases

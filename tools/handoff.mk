@@ -39,7 +39,8 @@ vectors: final-lane final-top
 	@$(MAKE) --no-print-directory $(VECTORS)/done
 
 $(VECTORS)/done: export VECTORS_WINDOW_MODULE = $(vectors_window_module)
-$(VECTORS)/done: $(GATE_MODELS) $(TOP_SCAN_FILES) $(TOP_GATES)/netlist.v tb/holm_twe_tb.f tb/holm_twe_tb.sv tb/twe_bench_pkg.sv tools/handoff.mk
+$(VECTORS)/done: $(GATE_MODELS) $(TOP_SCAN_FILES) $(TOP_GATES)/netlist.v tb/holm_twe_tb.f tb/holm_twe_tb.sv tb/twe_bench_pkg.sv tools/handoff.mk \
+  scripts/check_vectors.py
 	@rm -rf $(VECTORS) && mkdir -p $(VECTORS)
 
 	@# Write the window module with every port of the top
@@ -82,15 +83,10 @@ $(VECTORS)/done: $(GATE_MODELS) $(TOP_SCAN_FILES) $(TOP_GATES)/netlist.v tb/holm
 	   if [ $$status -ne 0 ] || grep -q ' ERROR ' $$log || ! grep -q "^vectors: window from $$from ns to $$to ns$$" $$log; then \
 	     tail -20 $$log; echo "vectors: the $$level activity run did not end at the window's end, see $$log"; exit 1; \
 	   fi; \
-	   grep -q '^(TIMESCALE 1 ps)$$' $(VECTORS)/$$level.saif && grep -q "^(DURATION $$(( (to - from) * 1000 )))$$" $(VECTORS)/$$level.saif \
-	   || { echo "vectors: $(VECTORS)/$$level.saif does not cover $$(( (to - from) * 1000 )) ps"; exit 1; }; \
 	 done
 
-	@# Check every output
-	@for file in $(VECTOR_OUTPUTS); do \
-	   test -s $(VECTORS)/$$file || { echo "vectors: $(VECTORS)/$$file is missing or empty"; exit 1; }; \
-	   echo "vectors: wrote $(VECTORS)/$$file, $$(stat -c %s $(VECTORS)/$$file) bytes"; \
-	 done
+	@# Check every output against the window
+	@$(PYTHON) scripts/check_vectors.py --folder $(VECTORS) $(VECTOR_OUTPUTS)
 	@touch $@
 
 # Hand-off views of both levels, the vectors and the IR maps
