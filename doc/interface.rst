@@ -171,10 +171,20 @@ Throughput
 ~~~~~~~~~~
 
 With AXI never back-pressured and commands queued in time, the encoder writes
-one row per cycle on W without gaps between tiles of a stream of equal-size
-tiles. A stream of tiles with one color per pixel then takes 36 cycles a tile
-and a stream of all-distinct tiles 132 cycles a tile, measured as the mean
-interval between the last W beats of successive tiles.
+one row per cycle on W without gaps between tiles of a stream of tiles with one
+color per pixel, and of a stream of all-distinct tiles. The first then takes 36
+cycles a tile and the second 132 cycles a tile, measured as the mean interval
+between the last W beats of successive tiles.
+
+A stream of equal tiles in which one or two lanes are all-distinct and the
+others have one color per pixel leaves every second tile late, because the
+drain serves the next tile's lanes before the dense lane's last words. One
+all-distinct lane gives intervals of 48 and 79 to 82 cycles in turn, about 64
+cycles a tile where 48 would be one row a cycle, and lanes 0 and 7 give 60 and
+68 in turn. With lanes 0 to 3, or the four even lanes, all-distinct, the
+stream keeps one row a cycle (84 cycles). These figures were measured with a
+scratch copy of the top testbench (Holm-TWE streams of lopsided tiles), and no
+run of the committed testbench checks them.
 
 In a stream of mixed sizes, the staging write of a new tile can meet a read of
 the AXI writer in the same SRAM bank (see Staging order). The write takes the

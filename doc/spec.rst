@@ -376,15 +376,18 @@ the writes. Every write in flight takes one edge of the bank from the reads, so
 it is counted against the 8 cycles. Without that count, a writer held up by AXI
 would lose every edge to a stream of writes into its bank.
 
-In a stream of equal tiles without back-pressure these rules let the drain and
-the writer each move one row per cycle with no gap between tiles. The writer's
+In a stream of tiles with one color per pixel, or of all-distinct tiles,
+without back-pressure these rules let the drain and the writer each move one
+row per cycle with no gap between tiles. The arbiter's round robin does not
+favour the older tile, so where one lane's sub-block is much larger than the
+others', the next tile's words take grants ahead of that lane's last words,
+and every second tile leaves late (Holm-TWE interface, Throughput). The writer's
 reads can fall behind the schedule that a grant assumed, under AXI
 back-pressure, at the limit of outstanding bursts, or when tiles of different
 sizes follow each other. A write that then meets a read of the same bank takes
 the bank, and the read is issued again in the next cycle, because a word on a
 merge chain cannot be held while the writer's read pipeline can. W can
-therefore show idle cycles under back-pressure and in streams of mixed tiles,
-but never in a stream of equal tiles without back-pressure.
+therefore show idle cycles under back-pressure and in streams of mixed tiles.
 
 The kit's behavioural model of ``fakeram_256x128`` ORs a write into the old
 contents of the row, and its read output is unknown after an edge without

@@ -578,6 +578,8 @@ Not covered
 
 * Streams of equal tiles in which some lanes are all-distinct and the others
   one color are not checked for rate. In a scratch copy of the top testbench,
-  such a stream of 48-row tiles ran at 65.2 cycles a tile, and one of 60-row
-  tiles at 64.4, where one row a cycle would give 48 and 60. The cause has not
-  been analysed. The stated throughput targets, 36 and 132 cycles, are met.
+  such a stream of 48-row tiles ran at 63.5 to 65.0 cycles a tile, and one of
+  60-row tiles at 64.0, where one row a cycle would give 48 and 60. The
+  round-robin drain serves the next tile's lanes ahead of the dense lane's
+  last words (Holm-TWE streams of lopsided tiles). The stated throughput
+  targets, 36 and 132 cycles, are met.

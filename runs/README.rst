@@ -75,6 +75,9 @@ Records
   the lane's GDS from one database with one checksum.
 * ``mutants.rst``: the six surviving mutants of both levels, and why no test
   of the interface reaches them.
+* ``lopsided_streams.rst``: streams of equal tiles with one all-distinct lane,
+  in which every second tile leaves late, and the drain arbitration that
+  causes it.
 * ``release.rst``: ``make signoff`` in one invocation from a fresh clone, the
   release runs of both levels and the hand-off, on the release commit
   cd26b5c, with the earlier attempt and the release candidate 3c811ac.

@@ -219,7 +219,8 @@ for 48-row tiles (all-distinct lane 0) and 64.4 for 60-row tiles (lanes 0 and
 7), alternating 48 and 79, and 60 and 68, against the one row a cycle that
 Throughput states for streams of equal-size tiles. The mutant took 65.2 and
 65.0. Streams with 4 all-distinct lanes kept 84 cycles, and all-distinct tiles
-132. This is recorded here and is not checked by any run.
+132. The cause of the slow streams, and the same streams measured over tiles
+2 to 10, are in Holm-TWE streams of lopsided tiles. No run checks them.
 
 Counts
 ------
