@@ -111,6 +111,18 @@ SRAMs. The top's scale runs to 3% and the lane's to 0.2%. It fails on a
 missing or unreadable voltage file or an empty rail and then writes no
 picture.
 
+Power-virus vectors
+-------------------
+
+``make vectors`` ends with ``scripts/check_vectors.py``, which checks the
+files of ``build/vectors/`` against the window in ``window.txt``. Each SAIF
+must have a timescale of 1 ps and a duration of exactly the window's length,
+and the port dump must have a timescale of 1 ps, at least one signal, and
+time stamps from the window's start or earlier to its end or later. A
+missing or empty file, a window without both ends, or an empty window is a
+failure. This check belongs to ``make vectors`` and not to ``own-checks``,
+but its bad inputs run in ``check-cases``.
+
 Scan shift
 ----------
 
@@ -170,7 +182,10 @@ Bad inputs
 
 ``check-cases`` runs each check on the bad inputs in ``tests/cases/checks/``
 and expects it to fail with its own verdict line. A case that stops without
-a verdict, for example on a compile error, does not count as caught.
+a verdict, for example on a compile error, does not count as caught. The
+results below are those of ``make check-cases`` on the release build of
+commit cd26b5c, run with the checks of commit 66c297e, in which all 38
+cases failed as they must.
 
 ==================================  ===========================================
 bad input                           result
@@ -202,10 +217,10 @@ bad input                           result
 ``latency_bench_failed.log``        the bench run failed
 ``latency_unreadable_figure.log``   unreadable figure line
 ``flat_setup_uncertainty.sdc``      330 ps of setup uncertainty on ``clk``,
-                                    setup slack -237.6 ps
+                                    setup slack -249.5 ps
 ``flat_hold_uncertainty.sdc``       108 ps of hold uncertainty on ``clk``,
-                                    hold slack -91.5 ps
-``flat_lane7_left_out.instances``   lane 7's parasitics not read, 24,680 nets
+                                    hold slack -92.1 ps
+``flat_lane7_left_out.instances``   lane 7's parasitics not read, 24,630 nets
                                     of ``u_lane7`` without parasitics
 ``flat_lane7_under_lane6``          lane 7's parasitics read under
                                     ``u_lane6``, the same failure
@@ -214,6 +229,23 @@ bad input                           result
 lane views without parasitics       ``twe_lane.spef`` missing
 ``ir_map_empty_rail``               a VSS file with no pins
 ``ir_map_unreadable_voltage``       a voltage that is not a number
+``handoff_views``, TT SPEF          ``twe_lane_TT.spef`` is empty
+``handoff_views``, FF SPEF          ``twe_lane_FF.spef`` is missing
+``report_other_layout.json``        the report was made on another LEF than
+                                    the one delivered
+``toggle_missing``                  no dump file
+``toggle_empty.vcd``                an empty dump
+``toggle_unparsable.vcd``           line 23, unreadable value change
+``toggle_no_cycles.vcd``            the window holds no cycles
+``vectors_short_saif``              the lane's SAIF lasts 300000 ps, the
+                                    window 324000 ps
+``vectors_late_vcd``                the port dump starts at 300000 ps, the
+                                    window at 261000 ps
+``vectors_empty_vcd``               an empty port dump
+``vectors_short_saif``              ``holm_twe.saif`` named, but not in the
+                                    folder
+``vectors_no_end``                  no ``power_virus_to_ns`` in
+                                    ``window.txt``
 ==================================  ===========================================
 
 A fault file names a scan flop by its place among the scan flops of the
@@ -248,6 +280,11 @@ check                  result
                        modes, 46.0 ps of clk skew over all 59,946 sinks at SS
 ``check-cases``        PASS, each of the 33 bad cases fails with its own verdict
 =====================  ==============================================================
+
+The vectors check and its five bad inputs were added after the release. Its
+cases ran in the ``make check-cases`` run given under Bad inputs, and ``make
+vectors`` on the release build with the checks of commit 66c297e wrote the
+same bytes as the release run and passed.
 
 Not covered
 -----------
