@@ -1,10 +1,14 @@
 # Own check rules
 
 YOSYS ?= yosys
-CHECKS := $(BUILD)/checks
+CHECKS ?= $(BUILD)/checks
 CHECK_CASES := tests/cases/checks
 LANE_LAYOUT := $(BUILD)/twe_lane
-TOP_LAYOUT_DEF = $(firstword $(wildcard $(BUILD)/holm_twe/final.def) $(BUILD)/holm_twe/4_place.def)
+# The top's layout, sign-off run and RTL lists, which the ECO's checks name instead
+TOP_LAYOUT ?= $(BUILD)/holm_twe
+TOP_SIGNOFF ?= $(BUILD)/signoff/holm_twe
+TOP_RTL_LISTS ?= -f $(LANE_LIST) -f $(TOP_LIST)
+TOP_LAYOUT_DEF = $(firstword $(wildcard $(TOP_LAYOUT)/final.def) $(TOP_LAYOUT)/4_place.def)
 SLVT_LIMIT := 35
 SIM_OPTIONS = --seed 1 --timescale 1ns/1ps --threads $(THREADS) --build-threads $(THREADS)
 
@@ -38,7 +42,7 @@ check-slvt-cases:
 check-ir:
 	@echo "check: static IR drop of the lane and the top"
 	@$(PYTHON) scripts/ir_total.py --level twe_lane=$(BUILD)/signoff/twe_lane/report.json \
-	 --level holm_twe=$(BUILD)/signoff/holm_twe/report.json --scale 1.25 --limit 3
+	 --level holm_twe=$(TOP_SIGNOFF)/report.json --scale 1.25 --limit 3
 
 check-ir-cases:
 	@for case in over_limit missing_rail unreadable_item not_run; do \
@@ -68,8 +72,8 @@ $(LANE_GATES)/netlist.v: $(LANE_LAYOUT)/final.v $(LANE_LAYOUT)/finish.log script
 # Top netlist for simulation, from its latest layout, with its own chains from the placement log
 # The top is not routed yet, so its placed database stands in, with the routed lane in each lane instance.
 TOP_GATES := $(CHECKS)/top_gates
-TOP_SCAN_DB = $(firstword $(wildcard $(BUILD)/holm_twe/final.odb) $(BUILD)/holm_twe/4_place.odb)
-TOP_SCAN_LOG := $(BUILD)/holm_twe/place.log
+TOP_SCAN_DB = $(firstword $(wildcard $(TOP_LAYOUT)/final.odb) $(TOP_LAYOUT)/4_place.odb)
+TOP_SCAN_LOG ?= $(TOP_LAYOUT)/place.log
 $(TOP_GATES)/layout.v: $(TOP_SCAN_DB)
 	@echo "check: netlist of $(TOP_SCAN_DB)"
 	@mkdir -p $(TOP_GATES)
@@ -128,7 +132,7 @@ define xprop_run
 endef
 
 LANE_RTL = -f $(LANE_LIST) tb/models/asap7_icg.v
-TOP_RTL = -f $(LANE_LIST) -f $(TOP_LIST) tb/models/asap7_icg.v tb/models/fakeram_256x128.v
+TOP_RTL = $(TOP_RTL_LISTS) tb/models/asap7_icg.v tb/models/fakeram_256x128.v
 
 .PHONY: check-xprop check-xprop-cases
 check-xprop: $(CELL_MODELS) $(LANE_GATES)/netlist.v $(TOP_GATES)/netlist.v
@@ -286,3 +290,24 @@ check-vectors-cases:
 	$(call vectors_case,missing_saif,short_saif,holm_twe.saif)
 	$(call vectors_case,no_window_end,no_end,twe_lane.saif)
 check-cases: check-vectors-cases
+
+# Lane read of a tile with one color per pixel, from an empty store and after a held tile
+LANE_READ_DIR ?= $(CHECKS)/lane_read
+LANE_READ_OPTIONS ?=
+.PHONY: check-lane-read check-lane-read-cases
+check-lane-read:
+	@mkdir -p $(LANE_READ_DIR)
+	@echo "check: lane read after a held store $(LANE_READ_OPTIONS)"
+	@$(POPPY) sim -f $(LANE_LIST) $(wildcard tb/models/*.v) -f tests/lane_read/twe_lane_read_tb.f --top twe_lane_read_tb \
+	  --threads $(THREADS) --build-threads $(THREADS) --seed 1 +period_ns=1 $(LANE_READ_OPTIONS) < /dev/null > $(LANE_READ_DIR)/run.log 2>&1; \
+	 status=$$?; \
+	 grep -E '^(FIGURE|BENCH)' $(LANE_READ_DIR)/run.log; \
+	 if [ $$status -ne 0 ] || grep -q 'BENCH FAIL' $(LANE_READ_DIR)/run.log || ! grep -q 'BENCH PASS' $(LANE_READ_DIR)/run.log; then \
+	   tail -5 $(LANE_READ_DIR)/run.log; echo "check: lane read failed, see $(LANE_READ_DIR)/run.log"; exit 1; \
+	 fi
+OWN_CHECKS += check-lane-read
+
+# A bound of 16 cycles after a held store must fail on the lane as built
+check-lane-read-cases:
+	$(call expect_failure,lane_read_bound_16,$(MAKE) --no-print-directory check-lane-read LANE_READ_OPTIONS=+READ_BOUND=16 LANE_READ_DIR=$(CHECKS)/cases/lane_read_bound_16,$(CHECKS)/cases/lane_read_bound_16.log,$(BENCH_FAILURE))
+check-cases: check-lane-read-cases

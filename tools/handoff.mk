@@ -1,12 +1,16 @@
 # Hand-off rules
 
-VECTORS := $(BUILD)/vectors
+VECTORS ?= $(BUILD)/vectors
 HANDOFF := $(BUILD)/handoff
+
+# The top's layout targets and bench list, which release 1.1 names for the ECO's top
+TOP_TARGETS ?= final-top views-top
+TOP_BENCH_LIST ?= tb/holm_twe_tb.f
 
 # Power-virus run on the routed netlists
 # The bench prints its window only when it ends, so a whole run finds the window, and each activity run is
 # started again and stopped at the window's end by the vectors_window module, since activity has a start option only.
-VECTOR_SIM = $(POPPY) sim $(GATE_MODELS) $(TOP_SCAN_FILES) $(TOP_GATES)/netlist.v -nospecify -f tb/holm_twe_tb.f $(VECTORS)/window.sv \
+VECTOR_SIM = $(POPPY) sim $(GATE_MODELS) $(TOP_SCAN_FILES) $(TOP_GATES)/netlist.v -nospecify -f $(TOP_BENCH_LIST) $(VECTORS)/window.sv \
   --top holm_twe_tb --top vectors_window $(SIM_OPTIONS) +test=power_virus +period_ns=1
 VECTOR_OUTPUTS := holm_twe_ports.vcd holm_twe.saif twe_lane.saif window.txt
 
@@ -35,11 +39,11 @@ endef
 
 # The netlists are made in a second make call, which finds the routed top database once final-top has built it.
 .PHONY: vectors
-vectors: final-lane final-top
+vectors: final-lane $(TOP_TARGETS)
 	@$(MAKE) --no-print-directory $(VECTORS)/done
 
 $(VECTORS)/done: export VECTORS_WINDOW_MODULE = $(vectors_window_module)
-$(VECTORS)/done: $(GATE_MODELS) $(TOP_SCAN_FILES) $(TOP_GATES)/netlist.v tb/holm_twe_tb.f tb/holm_twe_tb.sv tb/twe_bench_pkg.sv tools/handoff.mk \
+$(VECTORS)/done: $(GATE_MODELS) $(TOP_SCAN_FILES) $(TOP_GATES)/netlist.v $(TOP_BENCH_LIST) $(shell cat $(TOP_BENCH_LIST) 2>/dev/null) tools/handoff.mk \
   scripts/check_vectors.py
 	@rm -rf $(VECTORS) && mkdir -p $(VECTORS)
 
@@ -98,16 +102,17 @@ HANDOFF_FILES = $(addprefix twe_lane/,$(call LEVEL_VIEWS,twe_lane)) $(addprefix 
 
 # The IR maps are drawn into the hand-off folder from the sign-off runs under $(BUILD)/signoff, and the manifest
 # fails unless each run passed on the delivered layout.
-.PHONY: handoff
-handoff: final-lane views-lane final-top views-top vectors
+.PHONY: handoff-views
+handoff-views: final-lane views-lane $(TOP_TARGETS) vectors
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/twe_lane $(HANDOFF)/holm_twe $(HANDOFF)/vectors
 	@$(MAKE) --no-print-directory ir-maps IR_MAPS=$(HANDOFF)/maps
 	@echo "handoff: collecting into $(HANDOFF)"
 	@for level in twe_lane holm_twe; do \
-	   cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds || exit 1; \
+	   if [ $$level = holm_twe ]; then layout=$(TOP_LAYOUT); else layout=$(BUILD)/$$level; fi; \
+	   cp $$layout/final.gds $(HANDOFF)/$$level/$$level.gds || exit 1; \
 	   for view in $$level.lef $${level}_SS.lib $${level}_TT.lib $${level}_FF.lib $$level.v \
 	     $${level}_SS.spef $${level}_TT.spef $${level}_FF.spef $${level}_func.sdc $${level}_shift.sdc; do \
-	     cp $(BUILD)/$$level/views/$$view $(HANDOFF)/$$level/ || exit 1; \
+	     cp $$layout/views/$$view $(HANDOFF)/$$level/ || exit 1; \
 	   done; \
 	   mv $(HANDOFF)/maps/$${level}_ir.png $(HANDOFF)/$$level/ || exit 1; \
 	 done
@@ -115,5 +120,5 @@ handoff: final-lane views-lane final-top views-top vectors
 	@rmdir $(HANDOFF)/maps
 	@$(PYTHON) scripts/handoff_manifest.py --root $(HANDOFF) --out $(HANDOFF)/MANIFEST.txt \
 	 --signed $(BUILD)/signoff/twe_lane/report.json=$(BUILD)/twe_lane/final.def,$(BUILD)/twe_lane/final.gds \
-	 --signed $(BUILD)/signoff/holm_twe/report.json=$(BUILD)/holm_twe/final.def,$(BUILD)/holm_twe/final.gds \
+	 --signed $(TOP_SIGNOFF)/report.json=$(TOP_LAYOUT)/final.def,$(TOP_LAYOUT)/final.gds \
 	 $(HANDOFF_FILES)
