@@ -17,8 +17,8 @@ for name in names:
     if '"' in name or "\\" in name or "*" in name:
         sys.exit(f"frozen_except: unusable cell name {name!r} in {removed_path}")
 
-# Write the list, four names a line, after the fixed patterns
-entries = ['"FILLER_*"', '"eco_drain_order_*"'] + [f'"{name}"' for name in sorted(set(names))]
+# Write the list, four names a line
+entries = [f'"{name}"' for name in sorted(set(names))]
 lines = ["except = ["]
 for start in range(0, len(entries), 4):
     tail = "," if start + 4 < len(entries) else ""
@@ -34,4 +34,4 @@ if len(pattern.findall(config)) != 1:
 config = pattern.sub("\n".join(lines), config)
 with open(config_path, "w") as stream:
     stream.write(config)
-print(f"frozen_except: {len(entries) - 2} removed cells listed in {config_path}")
+print(f"frozen_except: {len(entries)} removed cells listed in {config_path}")
