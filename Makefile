@@ -16,6 +16,7 @@ include tools/tools.mk
 include tools/checks.mk
 include tools/power.mk
 include tools/handoff.mk
+include tools/eco.mk
 
 # Sign-off checks that need only the sources, coverage included since the RTL is frozen
 .PHONY: function-lane function-top
@@ -39,18 +40,32 @@ check-floorplan: place-lane
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_floorplan.py --cases tests/cases/floorplan
 
 # Every level rebuilt and signed off, the lane first, with the figures written to runs/signoff.csv
+# Release 1.1 is the ECO drain_order on the routed top of release 1.0. The frozen layouts are rebuilt and
+# compared with release 1.0's GDS, then the lane and the ECO's top are signed off one after the other, since
+# the top's mutant score sits at its bar and an undecided proof on a loaded machine counts as a survivor.
 # A release run compares its figures with that table, so it follows this target on the same build.
 .PHONY: signoff release
-signoff: final-lane views-lane final-top views-top
+signoff: release-gds views-lane eco-final eco-views eco-source
 	signoff run signoff/twe_lane.toml -j $(THREADS) -D build=$(BUILD) --record
-	signoff run signoff/holm_twe.toml -j $(THREADS) -D build=$(BUILD) -D lane=$(BUILD) --record
-	$(MAKE) --no-print-directory own-checks
+	signoff run $(ECO_CONFIG) -j $(THREADS) -D build=$(BUILD) -D lane=$(BUILD) --record
+	$(MAKE) --no-print-directory own-checks-eco
 release:
 	signoff run signoff/twe_lane.toml -j $(THREADS) -D build=$(BUILD) --release --out $(BUILD)/signoff/twe_lane.release
-	signoff run signoff/holm_twe.toml -j $(THREADS) -D build=$(BUILD) -D lane=$(BUILD) --release --out $(BUILD)/signoff/holm_twe.release
+	signoff run $(ECO_CONFIG) -j $(THREADS) -D build=$(BUILD) -D lane=$(BUILD) --release --out $(BUILD)/signoff/holm_twe_drain_order.release
+
+# Release 1.0's top sign-off and own checks, which stand for the frozen layout
+.PHONY: signoff-1.0 handoff-1.0
+signoff-1.0: final-lane views-lane final-top views-top
+	signoff run signoff/holm_twe.toml -j $(THREADS) -D build=$(BUILD) -D lane=$(BUILD)
+	$(MAKE) --no-print-directory own-checks
+handoff-1.0:
+	$(MAKE) --no-print-directory handoff-views
 
 # Continuous integration: every step runs, and the summary counts them
-CI_STEPS := tool-versions function-lane function-top place-lane equivalence-lane early-lane early-top check-floorplan
+# The top's function is checked on the ECO's patched copy, which also shows that both patches apply. The
+# frozen top's RTL is locked and its testbench is kept as released, so their function checks stand from
+# release 1.0.
+CI_STEPS := tool-versions function-lane function-eco eco-bench place-lane equivalence-lane early-lane early-top check-floorplan
 .PHONY: ci
 ci:
 	@mkdir -p $(BUILD)
@@ -92,7 +107,7 @@ ir-maps:
 	@mkdir -p $(IR_MAPS)
 	$(PYTHON) scripts/ir_map.py --level twe_lane --run $(BUILD)/signoff/twe_lane --def $(BUILD)/twe_lane/final.def \
 	 --width 500 --scale-max 0.2 --out $(IR_MAPS)/twe_lane_ir.png
-	$(PYTHON) scripts/ir_map.py --level holm_twe --run $(BUILD)/signoff/holm_twe --def $(BUILD)/holm_twe/final.def \
+	$(PYTHON) scripts/ir_map.py --level holm_twe --run $(TOP_SIGNOFF) --def $(TOP_LAYOUT)/final.def \
 	 --lef $(BUILD)/twe_lane/views/twe_lane.lef --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
 	 --width 1600 --scale-max 3 --out $(IR_MAPS)/holm_twe_ir.png
 

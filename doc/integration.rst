@@ -7,6 +7,14 @@ of 792.396 um by 128.520 um, with signals routed on M2 to M7 and its power grid
 on M8 and M9 fed from bumps directly over it. Its ports and their protocols are
 specified in Holm-TWE interface, and its structure in Holm-TWE specification.
 
+These notes describe release 1.1. Its top is release 1.0's routed top with the
+functional ECO ``drain_order``, which makes the drain arbiter serve the oldest
+tile first, and its lanes are release 1.0's lanes, with the same GDS, views
+and sign-off. The die, the pins and their order, the power grid and the place
+of every SRAM, lane and kept cell are those of release 1.0. Only the top's
+netlist, its arbiter's cells and wires, one scan chain and the views written
+from them differ (``runs/eco_drain_order.rst``).
+
 Pins and sides
 --------------
 
@@ -191,7 +199,8 @@ chains         clock              flops                   pins
 =============  =================  ======================  ==========================
 0 to 39        ``clk``            1,292 or 1,293 each     lane k has chains 5k to
                                                           5k+4, on the north edge
-40 to 46       ``clk``            1,174 each              west edge
+40             ``clk``            1,175                   west edge
+41 to 46       ``clk``            1,174 each              west edge
 47             ``ring_clk``       88                      west edge
 =============  =================  ======================  ==========================
 

@@ -139,9 +139,16 @@ and ``tb_data`` until accepted. ``tb_ready[k]`` does not depend on
 * ``tb_ready[k]`` is low in the cycle after the edge that accepts beat 15 of a
   tile, so two tiles of one lane are at least one idle cycle apart.
 * When the drain grants each color word within 6 edges of the edge at which
-  its ``out_push`` was sampled, a lane accepts the 16 beats of a tile with one
-  color per pixel at 16 consecutive edges. The top's drain grants within 6
-  edges when no other lane holds it.
+  its ``out_push`` was sampled, a lane whose word store is empty accepts the 16
+  beats of a tile with one color per pixel at 16 consecutive edges. The top's
+  drain grants within 6 edges when no other lane holds it.
+* When words of the tile before are still in the store, the same tile can see
+  ``tb_ready[k]`` low for up to 4 cycles in all, before beats 1 to 5 and 9, as the
+  reservation counts the held words. With the same drain it is read in at most
+  20 cycles. A tile with one color per pixel or an all-distinct tile before it
+  leaves no such stall. These figures hold for the lane of release 1.0 and were
+  measured by the lane read check (``make check-lane-read``) over 8 tiles of
+  each kind before and drain round trips of 2 to 6 edges.
 * The latency from the edge that accepts a beat to the first edge at which the
   lane's ``out_push`` (see the lane) is sampled high for the word that the
   beat's last color completes is at most 7 cycles. This holds in every FIFO and

@@ -276,13 +276,29 @@ Drain
 The drain writes one staging row per cycle. For every lane the arbiter keeps the
 number of color words that the lane has offered (``out_push``) and that are not
 yet granted, and a flag for a held mask word (``out_push_mask``). Each cycle it
-grants one of 12 requesters, round robin:
+grants one of 12 requesters:
 
 * one color word of one of the 8 lanes, when the lane has a credit and may
   write into its bank (see Staging and bank release),
 * one of the 4 header rows, which is the mask words of a lane pair (2k, 2k+1)
   whose color words of the tile have all been granted and whose masks are both
   held.
+
+From release 1.1 the arbiter serves the oldest tile first. The register
+``oldest_bank`` names the bank of the oldest tile whose four header rows have
+not all been granted. Reset sets it to bank A, and it moves to the other bank
+in the cycle after that tile's fourth header row is granted. A requester's bank
+is its lane pair's bank, so a request is either into the oldest bank or into
+the other one. Requests into the oldest bank win first, round robin among
+themselves, and a request into the other bank wins only when no request into
+the oldest bank is raised in that cycle. The round-robin pointer is shared, so
+within each bank the search starts above the last winner. The pick is four
+priority searches side by side over masked copies of the requests (oldest bank
+above the pointer, oldest bank, other bank above the pointer, other bank) and a
+4:1 priority select behind them. The bank masks come from registers alone, so
+the rule adds about one gate level to the decision and does not sit in series
+ahead of the round-robin search. Release 1.0's arbiter used the round robin
+alone. The bank rules below are the same in both releases.
 
 The arbiter registers its decision at the grant edge g. The grant travels to
 its lane through the lane's grant pipeline, the lane pops the word into its
@@ -378,10 +394,13 @@ would lose every edge to a stream of writes into its bank.
 
 In a stream of tiles with one color per pixel, or of all-distinct tiles,
 without back-pressure these rules let the drain and the writer each move one
-row per cycle with no gap between tiles. The arbiter's round robin does not
-favour the older tile, so where one lane's sub-block is much larger than the
-others', the next tile's words take grants ahead of that lane's last words,
-and every second tile leaves late (Holm-TWE interface, Throughput). The writer's
+row per cycle with no gap between tiles. Where one lane's sub-block is much
+larger than the others', release 1.0's round robin let the next tile's words
+take grants ahead of that lane's last words, and every second tile left late.
+Release 1.1 grants the oldest tile's words first, so the next tile only uses
+the cycles in which the oldest tile has no request, and the dense lane's own
+credit loop (a 5-word reservation against a round trip of about 10 cycles)
+sets the rate (Holm-TWE interface, Throughput). The writer's
 reads can fall behind the schedule that a grant assumed, under AXI
 back-pressure, at the limit of outstanding bursts, or when tiles of different
 sizes follow each other. A write that then meets a read of the same bank takes
@@ -737,7 +756,9 @@ chains.
 level       chains                 flops                   margin
 ==========  =====================  ======================  ================
 lane        5 on ``clk``           1,292 to 1,293 each     36 flops in all
-top         7 on ``clk``           1,174 each              882 flops in all
+top         7 on ``clk``           1,174 each, 1,175 in    881 flops in all
+                                   chain 40 from release
+                                   1.1
 top         1 on ``ring_clk``      88                      --
 ==========  =====================  ======================  ================
 

@@ -165,8 +165,15 @@ review that a run covers.
        read in the first ``ring_clk`` cycle after the release must be answered
        OK. A second reset hits while an AW waits for ``axi_awready`` and the
        lanes are stalled in mid tile. Counters and CONTROL must be back at
-       their reset values.
-     - R5, R6, R7, R8, S4
+       their reset values. From release 1.1 a third reset hits a stream of
+       tiles with lane 0 all-distinct once an odd number of tiles since the
+       last reset have had all four header rows granted, so the oldest tile
+       still waiting is in bank B. The testbench finds that moment from its
+       own view: it holds lane 5 in mid tile until W has finished every tile
+       before, so the finished tiles are exactly those with all header rows
+       granted. The 12 tiles after the release must all arrive, in order and
+       equal to the model.
+     - R5, R6, R7, R8, S4, E2
    * - ``test=reset_ring``
      - ``ring_rst_n`` alone while tiles stream: during a write whose answer is
        due, between the flits of a request, while a packet passes and while an
@@ -205,6 +212,18 @@ review that a run covers.
        (sizes, rows, burst plans), then sends those tiles with light
        back-pressure and compares the design with the Python results.
      - model
+   * - ``test=lopsided_stream``
+     - From release 1.1. Streams of 12 equal tiles in which the named lanes
+       are all-distinct and the others have one color per pixel, AXI never
+       back-pressured: lane 0, lane 3 and lane 7 alone (48-row tiles), lanes
+       0 and 7 (60-row tiles), and lanes 0 to 3. Prints each stream's mean
+       interval between the last W beats of tiles 2 to 10 and fails above 58
+       for one dense lane, 63 for lanes 0 and 7 and 84 for lanes 0 to 3.
+       Prints ``FIGURE lopsided_tile_cycles``, the worst of the three single
+       lanes, and ``FIGURE lopsided_pair_tile_cycles``. Then 20 lopsided
+       tiles under the random back-pressure phases. Every block is compared
+       with the model.
+     - E2, E3
 
 Lane testbench
 --------------
@@ -432,6 +451,9 @@ Results
 
 These results come from the RTL with ``LANE_FIFO_DEPTH`` 3. Every run was built
 by Verilator and also run in the four-state simulator, with the same results.
+The rows marked release 1.1 come from the patched copy that ``make eco-bench``
+builds, where the other 11 top runs give the same figures as below except
+the power virus's window, 257 ns to 581 ns.
 In Verilator the 11 top runs take 1.2 s together and the 7 lane runs 0.1 s,
 after a build of about 1 minute for the top and 10 s for the lane.
 
@@ -478,6 +500,17 @@ after a build of about 1 minute for the top and 10 s for the lane.
    * - top ``test=vectors``
      - pass
      -
+   * - top ``test=lopsided_stream`` (release 1.1)
+     - pass
+     - ``lopsided_tile_cycles`` 57.50 (lane 0 55.00, lane 3 57.50, lane 7
+       55.25), ``lopsided_pair_tile_cycles`` 62, lanes 0 to 3 84
+   * - top ``test=lopsided_stream`` on release 1.0's RTL
+     - fail, as it must
+     - lane 0 63.50, lane 3 65.00, lane 7 64.00, lanes 0 and 7 64.00, lanes
+       0 to 3 84, so four bounds are exceeded
+   * - lane read check (``make check-lane-read``)
+     - pass
+     - ``lane_read_empty_store_cycles`` 16, ``lane_read_after_store_cycles`` 20
    * - lane ``test=latency``
      - pass
      - ``lane_max_latency`` 6
@@ -569,17 +602,15 @@ Not covered
   which the input beat completes a word, and the store would then be exactly
   full, is not caught. The store still never overflows. A tile with one color
   per pixel that starts with an empty store never fills the store that far,
-  whatever the drain does, so its 16-cycle read is the same. The mutant slows
-  the read only when words of the tile before are still in the store, and
-  there the lane as built also takes up to 21 cycles after sparse, dense,
-  mixed, palette and near-color tiles (Holm-TWE mutant survivors, Reservation
-  survivor). Tile-buffer data port does not say whether its 16-cycle read
-  needs an empty store, so no run checks the read after such a tile.
+  whatever the drain does, so its 16-cycle read is the same. After a tile
+  whose words are still in the store, Tile-buffer data port allows up to 20
+  cycles, and the lane read check (``make check-lane-read``) measures 20 on
+  the lane as built and 20 with the mutant, which reads some tiles 1 cycle
+  slower inside that bound (Holm-TWE mutant survivors, Reservation survivor).
+  A tighter bound for each tile kind would test the lane's own gaps rather
+  than the interface, so the mutant is left as a survivor.
 
-* Streams of equal tiles in which some lanes are all-distinct and the others
-  one color are not checked for rate. In a scratch copy of the top testbench,
-  such a stream of 48-row tiles ran at 63.5 to 65.0 cycles a tile, and one of
-  60-row tiles at 64.0, where one row a cycle would give 48 and 60. The
-  round-robin drain serves the next tile's lanes ahead of the dense lane's
-  last words (Holm-TWE streams of lopsided tiles). The stated throughput
-  targets, 36 and 132 cycles, are met.
+* The testbench sees the drain's oldest-tile-first rule only through rate.
+  The grant order never changes a block, and the oldest tile's flag falls back
+  into step within two tiles, so a mutant that only leaves the flag without
+  reset changes no figure of any run.
