@@ -133,3 +133,19 @@ handoff: eco-final eco-views eco-source
 .PHONY: function-eco
 function-eco: eco-source
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/holm_twe_$(ECO_NAME).function
+
+# The ECO's testbench on release 1.0's RTL, where the lopsided streams must miss their bounds
+ECO_RELEASE_SRC := $(ECO_BUILD)/release_src
+.PHONY: eco-bench-release eco-bench-release-run
+eco-bench-release:
+	@rm -rf $(ECO_RELEASE_SRC) && mkdir -p $(ECO_RELEASE_SRC)
+	@cp -r tb $(ECO_RELEASE_SRC)/
+	@patch -p1 -s --no-backup-if-mismatch -r - -d $(ECO_RELEASE_SRC) < $(ECO_DIR)/tb.patch || { echo "eco: $(ECO_DIR)/tb.patch does not apply"; exit 1; }
+	@sed -e 's@^tb/@$(ECO_RELEASE_SRC)/tb/@' tb/holm_twe_tb.f > $(ECO_RELEASE_SRC)/tb/holm_twe_tb.f
+	$(call expect_failure,lopsided_stream on release 1.0's RTL,$(MAKE) --no-print-directory eco-bench-release-run,$(ECO_BUILD)/release_bench.log,$(BENCH_FAILURE))
+eco-bench-release-run:
+	@$(POPPY) sim $(BENCH_LISTS) -f $(ECO_RELEASE_SRC)/tb/holm_twe_tb.f --top holm_twe_tb --threads $(THREADS) --build-threads $(THREADS) \
+	  --seed 1 +test=lopsided_stream +period_ns=1 < /dev/null > $(ECO_BUILD)/release_run.log 2>&1; \
+	 status=$$?; \
+	 grep -E '^(FIGURE|BENCH)' $(ECO_BUILD)/release_run.log; \
+	 test $$status -eq 0 && ! grep -q 'BENCH FAIL' $(ECO_BUILD)/release_run.log && grep -q 'BENCH PASS' $(ECO_BUILD)/release_run.log
