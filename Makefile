@@ -99,6 +99,15 @@ pictures-routed: final-lane final-top
 	convert $(BUILD)/holm_twe/final.png -resize 1600x doc/images/holm_twe_routed.png
 	convert $(BUILD)/holm_twe/final.png -resize 800x doc/images/holm_twe_routed_small.png
 
+# Routed pictures of release 1.1's top, and a map of the cells that the ECO kept, removed and added round the arbiter
+.PHONY: pictures-eco
+pictures-eco: final-lane eco-final
+	convert $(ECO_LAYOUT)/final.png -resize 1600x doc/images/holm_twe_routed.png
+	convert $(ECO_LAYOUT)/final.png -resize 800x doc/images/holm_twe_routed_small.png
+	$(PYTHON) $(ECO_DIR)/eco_map.py --start $(BUILD)/holm_twe/final.def --final $(ECO_LAYOUT)/final.def \
+	 $(foreach flavor,L R SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+	 --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef --lef $(LANE_LEF) --window 300,0,410,45 --out doc/images/holm_twe_eco_cells.png
+
 # IR drop maps of both levels at the power virus load, from the sign-off runs of make signoff
 # The lane's map has a scale of its own, since at the top's scale it is one flat color.
 IR_MAPS ?= doc/images

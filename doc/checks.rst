@@ -40,6 +40,8 @@ target                 what it checks
 ``check-xprop``        control outputs known after reset, on the lane and top
                        RTL and on the lane and top netlists
 ``check-latency``      tile-buffer beat to ``out_push`` in at most 7 cycles
+``check-lane-read``    a one-color tile read in 16 cycles from an empty store
+                       and in at most 20 after a held tile
 ``check-flat``         setup and hold of the top with each lane's routed
                        netlist and parasitics, both modes, at SS and FF
 ``check-cases``        every check fails on each of its bad inputs
@@ -177,6 +179,30 @@ Latency
 with ``BENCH PASS``, or a log without the figure, is a failure. You can also
 give the script the logs of these two runs from ``make bench-lane``.
 
+Lane read after a held tile
+---------------------------
+
+``check-lane-read`` runs ``tests/lane_read/twe_lane_read_tb.sv`` on the lane
+RTL. For each tile kind before it (one color, all-distinct, dense, sparse,
+mixed, near colors, palette) and each drain round trip of 2 to 6 edges, it
+sends that tile and then a tile with one color per pixel, 8 times with other
+content, and measures the second tile's read from its first accepted beat to
+its last. It also measures the same tile from an empty store. The drain grants
+every word exactly the round trip after its ``out_push``, and every popped word
+is compared with the model's. It fails when a read from an empty store takes
+more than 16 cycles or one after a held tile more than ``+READ_BOUND`` (20, the
+bound of Tile-buffer data port), and prints ``FIGURE
+lane_read_empty_store_cycles`` and ``FIGURE lane_read_after_store_cycles``.
+
+Checks on the ECO's layout
+--------------------------
+
+``make own-checks-eco`` runs the same checks on release 1.1's top, the ECO's
+layout in ``build/eco/drain_order/holm_twe/``, with its sign-off run, its
+patched RTL and the chain lengths that the ECO stage prints, into
+``build/eco/drain_order/checks/``. ``make signoff`` runs it after the
+sign-off of the ECO. ``make own-checks`` keeps checking release 1.0's top.
+
 Bad inputs
 ----------
 
@@ -246,7 +272,14 @@ lane views without parasitics       ``twe_lane.spef`` missing
                                     folder
 ``vectors_no_end``                  no ``power_virus_to_ns`` in
                                     ``window.txt``
+``+READ_BOUND=16``, lane read       the lane as built takes 17 to 20 cycles
+                                    after dense, sparse, mixed, near-color and
+                                    palette tiles (added with release 1.1)
 ==================================  ===========================================
+
+``make eco-bench-release`` is a bad input of the ECO's testbench rather than
+of an own check. It runs ``test=lopsided_stream`` on release 1.0's RTL, where
+the stream bounds must fail, and passes only when they do.
 
 A fault file names a scan flop by its place among the scan flops of the
 netlist and what to do to it (``invert``, ``tie0``, ``bypass``), and

@@ -183,15 +183,19 @@ color per pixel, and of a stream of all-distinct tiles. The first then takes 36
 cycles a tile and the second 132 cycles a tile, measured as the mean interval
 between the last W beats of successive tiles.
 
-A stream of equal tiles in which one or two lanes are all-distinct and the
-others have one color per pixel leaves every second tile late, because the
-drain serves the next tile's lanes before the dense lane's last words. One
-all-distinct lane gives intervals of 48 and 79 to 82 cycles in turn, about 64
-cycles a tile where 48 would be one row a cycle, and lanes 0 and 7 give 60 and
-68 in turn. With lanes 0 to 3, or the four even lanes, all-distinct, the
-stream keeps one row a cycle (84 cycles). These figures were measured with a
-scratch copy of the top testbench (Holm-TWE streams of lopsided tiles), and no
-run of the committed testbench checks them.
+In a stream of equal tiles in which one or two lanes are all-distinct and the
+others have one color per pixel, the drain serves the oldest tile first from
+release 1.1, and the dense lane's own credit loop sets the rate. One
+all-distinct lane of 48-row tiles gives at most 58 cycles a tile (55.00 for
+lane 0, 57.50 for lane 3, 55.25 for lane 7), and lanes 0 and 7 with 60-row
+tiles at most 63 (62). With lanes 0 to 3 all-distinct, the stream keeps one
+row a cycle (84 cycles). The testbench run ``test=lopsided_stream`` measures
+these streams and fails above those bounds.
+
+Release 1.0 served the next tile's lanes before the dense lane's last words,
+and left every second tile late: one all-distinct lane gave intervals of 48
+and 79 to 82 cycles in turn, 63.50 to 65.00 cycles a tile, and lanes 0 and 7
+gave 60 and 68 in turn, 64 cycles a tile (Holm-TWE streams of lopsided tiles).
 
 In a stream of mixed sizes, the staging write of a new tile can meet a read of
 the AXI writer in the same SRAM bank (see Staging order). The write takes the

@@ -121,3 +121,28 @@ drain that serves the oldest tile first, together with a deeper read-ahead for
 a lane that is served alone, would remove most of the loss, and needs the
 design review, verification and sign-off of an RTL change. No run of the
 committed testbench checks the rate of these streams.
+
+Release 1.1
+-----------
+
+Release 1.1 puts the oldest-tile-first rule into the top as the ECO
+``drain_order`` (``runs/eco_drain_order.rst``), with four priority searches
+side by side instead of the trial's masks ahead of the pick. The testbench's
+new run ``test=lopsided_stream`` measures the same streams over tiles 2 to 10
+and fails above 58 cycles for one dense lane, 63 for lanes 0 and 7 and 84 for
+lanes 0 to 3. It gives exactly the trial's figures on the patched RTL, and it
+fails on release 1.0's RTL (``make eco-bench-release``):
+
+=================  =====================  ===============  ===============
+distinct lanes     intervals, 1.1         release 1.1      release 1.0
+=================  =====================  ===============  ===============
+0                  53, 57 alternating     55.00            63.50
+3                  55, 60 alternating     57.50            65.00
+7                  55, 56                 55.25            64.00
+0 and 7            62                     62.00            64.00
+0 to 3             84                     84.00            84.00
+=================  =====================  ===============  ===============
+
+Seeds 2 to 7 gave the same figures on both RTLs. Lane 3 alone is 0.5 cycles
+inside its bound. The deeper read-ahead for a lone lane lies in the frozen
+lane and is not part of release 1.1.

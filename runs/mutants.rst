@@ -212,6 +212,20 @@ run was added. Once the interface states whether the
 16-cycle read needs an empty store, the mutant is either out of reach or
 caught by the read after a dense tile.
 
+For release 1.1 the interface states it: 16 cycles from an empty store, and
+at most 20 after a held tile. The lane read check (``make check-lane-read``,
+``tests/lane_read``) measures both on the lane as built, with a drain that
+grants each word exactly 2 to 6 edges after its push and never lets the mask
+take a due word's edge. It gives 16 and 20 (20 after a palette tile at 6
+edges), and the same figures with 64 tries at each of seeds 1 to 5. The 21
+above most likely came from the scratch drain, which could grant a word 7
+edges after its push when a mask word took its edge, outside the interface's 6
+edges. With the mutant applied (``tests/lane_read/mutant_96.patch``) the check
+gives 16 and 20 as well and passes. The mutant reads 1 cycle slower after
+dense tiles at 2 to 6 edges and after sparse tiles at 5 and 6, all inside the
+stated bound, so it changes no behaviour that the interface fixes and stays a
+survivor, listed with this reason.
+
 While looking for another rate that the mutant could change, streams of equal
 tiles with all-distinct lanes among one-color lanes were sent through a
 scratch copy of the top testbench. The design as built took 65.2 cycles a tile

@@ -5,7 +5,9 @@ The pictures in this folder are generated. ``make pictures`` draws each placed
 level with the flow's picture step and scales it down, ``make
 pictures-routed`` does the same for both routed levels, and ``make ir-maps``
 draws the IR drop maps from the last sign-off runs with
-``scripts/ir_map.py``          . Each picture names, in the document that shows it, the
+``scripts/ir_map.py``. ``make pictures-eco`` draws release 1.1's routed top,
+the ECO's layout, and the map of the cells that the ECO changed with
+``eco/drain_order/eco_map.py``. Each picture names, in the document that shows it, the
 commit whose layout or run it comes from.
 
 =============================  ================================================
@@ -13,8 +15,12 @@ file                           content
 =============================  ================================================
 ``holm_twe_placed.png``        top level after placement
 ``twe_lane_placed.png``        lane after placement
-``holm_twe_routed.png``        top level after routing and fill
+``holm_twe_routed.png``        top level of release 1.1 after the ECO and fill
 ``holm_twe_routed_small.png``  the same, 800 pixels wide, for the README
+``holm_twe_eco_cells.png``     cells round the arbiter, x 300 to 410 um and y 0
+                               to 45 um: kept (gray), removed by the ECO at
+                               their old places (blue), added (red), the new
+                               flop (black)
 ``twe_lane_routed.png``        lane after routing and fill
 ``holm_twe_ir.png``            top's static drop on VDD and VSS at the power
                                virus load, scale 0 to 3%
