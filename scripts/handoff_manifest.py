@@ -45,8 +45,14 @@ def check_report(report_path, layout_paths):
     inputs = report.get("inputs", {})
     for layout in layout_paths:
         digest = sha256_of(layout)
-        named = [path for path in inputs if os.path.basename(os.path.dirname(path)) == os.path.basename(os.path.dirname(layout))
-                 and os.path.basename(path) == os.path.basename(layout)]
+        # The report names its inputs as the run saw them. The same path comes first; a report whose
+        # paths were written from another folder is matched by the layout's folder and file name. An
+        # ECO's report also names the frozen start layout, whose folder and file name are the same, so
+        # the fallback is taken only when no input has the layout's own path.
+        named = [path for path in inputs if os.path.realpath(path) == os.path.realpath(layout)]
+        if not named:
+            named = [path for path in inputs if os.path.basename(os.path.dirname(path)) == os.path.basename(os.path.dirname(layout))
+                     and os.path.basename(path) == os.path.basename(layout)]
         if not layout_paths or not named:
             raise CheckError(f"{report_path} names no {layout}")
         if any(inputs[path] != digest for path in named):
