@@ -273,3 +273,79 @@ Not yet run
   top.
 * The scan shift simulation through every chain (R11). The lane's chains
   have only been traced by connection.
+
+Review of the ECO drain_order
+-----------------------------
+
+Release 1.1 changes the drain arbiter of the routed top of release 1.0 by a
+functional ECO (Holm-TWE specification, Drain). The plan of the ECO was read
+against the released arbiter and the sign-off rules, and cases were worked
+through it. The oldest-tile-first rule only narrows the arbiter's choice to
+requests that are already legal, and the grant order never changes a block,
+so the rule is functionally safe. Four faults of the plan were fixed, and no
+requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 26 25 26 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - result
+   * - E1
+     - high
+     - The bank qualifier (an AND per requester, a 12-input OR and a select)
+       stood in series ahead of the round-robin pick, about 4 gate levels or
+       120 to 145 ps at SS against the top's 54.4 ps of slack. The fallback of
+       registering an XNOR gained nothing, since the XNOR is not on the path.
+     - The pick is four priority searches side by side over masked copies of
+       the requests (oldest bank above the pointer, oldest bank, other bank
+       above the pointer, other bank) and a 4:1 priority select, about one
+       gate level more. The arbiter's slack is read on the release's routed
+       layout and on the patched synthesized netlist before any layout work.
+     - ``make eco-arbiter-paths``: worst arbiter setup path 61.1 ps on the
+       release's routed layout, 143.7 ps on the release's synthesized
+       netlist and 132.0 ps on the patched one (ideal clocks, no wires). The
+       ECO's sign-off timing in both modes at both corners.
+     - passed: the ECO's sign-off ``slack`` 42 of 42, worst setup +49.3 ps at SS, the arbiter's ``room_b[3]`` +58.0 ps by sign-off and +31.9 ps by the flat own check
+   * - E2
+     - medium
+     - The top testbench has 11 runs and sign-off allows 12. Three new runs
+       made 14, and the ECO's ``design`` check failed.
+     - One new run, ``test=lopsided_stream``, with a back-pressured phase
+       after its measured tiles. The lopsided stream with a ``clk`` reset
+       while the oldest bank is B joins ``test=reset_clk``.
+     - ``design`` check of ``holm_twe_drain_order``. ``test=lopsided_stream``
+       and ``test=reset_clk`` compare every block with the model.
+     - passed: ``design`` 14 of 14 with 12 runs, ``bench`` 16 of 16
+   * - E3
+     - medium
+     - A pair goal of 64 cycles equals release 1.0's mean, and any grant order
+       gives correct blocks, so a mutant with the flag stuck at bank A passes
+       every run and the unchanged arbiter meets the goal. The top's mutant
+       score already sits at its bar (26 of 30).
+     - Pair goal at most 63. ``test=lopsided_stream`` fails when a stream's
+       mean exceeds its bound (58 for one dense lane, 63 for lanes 0 and 7,
+       84 for lanes 0 to 3), so rate faults are caught. The two top
+       sign-offs run one after the other.
+     - ``mutants`` of ``holm_twe_drain_order``, the goals
+       ``bench_lopsided_tile_cycles`` and ``bench_lopsided_pair_tile_cycles``,
+       and ``test=lopsided_stream`` failing on release 1.0's RTL.
+     - passed: goals 57.5 and 62, mutants 26 of 30 and control 20 of 20; release 1.0's RTL fails the run at 65 and 64
+   * - E4
+     - low
+     - The stage repaired timing after fill on a routed layout, where new
+       buffers find no free site, and a resize outside the arbiter moves a
+       cell that the ``frozen`` check of placement then reports.
+     - The stage removes fill, replaces the cones, places, repairs, reroutes
+       incrementally and fills last. Repair sizes only new cells, with the
+       released cells held.
+     - ``frozen``, ``routing`` and ``drc`` of ``holm_twe_drain_order``.
+     - passed: ``frozen`` 6 of 6 (0 released cells moved or resized), ``routing`` 5 of 5, ``drc`` 3 of 3 on 208 of 1,040 windows
+
+The results of E1 to E4 come from the sign-off run of ``holm_twe_drain_order``
+and the own checks in ``make signoff`` on commit 7c81847, and from ``make
+eco-bench-release`` (``runs/eco_drain_order.rst``).

@@ -176,7 +176,7 @@ sites. Each bump feeds the two or three M9 straps of its rail under its 16 um
 pad, with 400 feed points in all, which the top's power grid step lists beside
 the layout (``build/holm_twe/bumps.csv``).
 
-At the power virus the block draws 158.4 mW at TT (0.7 V), so each rail
+At the power virus the block of release 1.1 draws 158.6 mW at TT (0.7 V), so each rail
 carries about 226 mA, or 283 mA at 1.25 times that power, an average of about
 19 mA a bump. Both figures are estimates, because each SRAM counts 5 mW on top
 of its Liberty power.
@@ -184,8 +184,9 @@ of its Liberty power.
 The block's IR drop is analysed with ideal sources at these feed points, so the
 drop in the package and the bumps comes on top of it. The lane's share of the
 limit is 0.5% and the top's 1.9%. At the power virus's own power the lane
-drops 0.104% on VDD and 0.108% on VSS, and the top 1.10% and 1.08%, so the
-block uses 1.51% and 1.49% of the 3% at 1.25 times that power. The maps are in
+drops 0.104% on VDD and 0.108% on VSS, and the top of release 1.1 1.11% and
+1.09%, so the block uses 1.52% and 1.50% of the 3% at 1.25 times that power
+(release 1.0: 1.51% and 1.49%). The maps are in
 ``doc/images/holm_twe_ir.png`` and ``doc/images/twe_lane_ir.png``.
 
 Scan
@@ -302,7 +303,7 @@ The power virus is the testbench run ``test=power_virus`` in the top and lane
 testbenches, the run that draws the most current with AXI never
 back-pressured. Its sample pattern, and the reason why no other pattern draws
 more, are given with the description of the testbench runs. The routed lane
-draws 6.68 mW at TT on it, and the whole block 158.4 mW, of which the SRAMs
+draws 6.68 mW at TT on it, and the whole block of release 1.1 158.6 mW (release 1.0: 158.4 mW), of which the SRAMs
 count 5 mW each on top of their own power. Use this run when you analyse the
 chip's grid around the block.
 
@@ -311,7 +312,9 @@ levels without their fill and tap cells, with the kit's cell models and the
 SRAM model, without delays and from an unknown start state. ``clk`` runs at
 1.0 GHz and ``ring_clk`` at 10.004 ns. The window runs from the last W beat of
 the fourth tile of the stream to that of the thirteenth, nine tiles of 36
-cycles, which is 261 ns to 585 ns of the run. Sign-off takes the power of both
+cycles, which is 257 ns to 581 ns of the run on release 1.1 (261 ns to 585
+ns on release 1.0: with the ECO's grant order the fourth tile's last W beat
+comes 4 ns earlier). Sign-off takes the power of both
 levels over the same window. The files are in ``build/handoff/vectors/``.
 
 ======================  ============================  =========================================
@@ -329,10 +332,10 @@ file                    scope                         contents
 ======================  ============================  =========================================
 
 Both file kinds use a time scale of 1 ps. The VCD keeps the run's own time, so
-it starts at 261000 with every port's value and ends at 585000, and each SAIF
+it starts at 257000 with every port's value and ends at 581000, and each SAIF
 file covers 324000 ps. To replay the vectors at chip level, point your tool at
 ``holm_twe_ports.vcd``, strip the scope ``holm_twe_tb.dut`` and map it to
-your instance of ``holm_twe``, and take the time from 261000 to 585000 ps.
+your instance of ``holm_twe``, and take the time from 257000 to 581000 ps.
 This drives the block's ports exactly as in the run, so the block's netlist
 and your own logic around it can be simulated or analysed together. Where
 your tool takes activity instead of vectors, read ``holm_twe.saif`` with the

@@ -912,7 +912,9 @@ counts 5 mW. The power virus is the run with the most current with AXI never
 back-pressured, and it is the power workload of both levels. The routed lane
 draws 6.68 mW at TT on it, and the top with its lanes and SRAMs 158.4 mW.
 Added and taken at 1.25 times, the drops are 1.51% on VDD and 1.49% on VSS
-(release build of commit cd26b5c).
+(release build of commit cd26b5c). Release 1.1's top draws 158.6 mW and
+drops 1.113% and 1.093%, which gives 1.52% and 1.50% (sign-off of
+``holm_twe_drain_order`` in ``make signoff`` on commit 7c81847).
 
 Test
 ----

@@ -482,7 +482,8 @@ after a build of about 1 minute for the top and 10 s for the lane.
      -
    * - top ``test=power_virus``
      - pass
-     - ``power_virus_tile_cycles`` 36, window 261 ns to 585 ns
+     - ``power_virus_tile_cycles`` 36, window 261 ns to 585 ns (release 1.0;
+       257 ns to 581 ns on release 1.1's patched copy)
    * - top ``test=reset_clk``
      - pass
      -

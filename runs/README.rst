@@ -35,6 +35,8 @@ lane depth 3           3c811ac              sign-off          125.7      0      
 top, port hold         3c811ac              sign-off          54.4       0          9.7     0         0      8,119     --
 lane depth 3           cd26b5c              release           125.7      0          8.0     0         0      4,011     25,141
 top, port hold         cd26b5c              release           54.4       0          9.7     0         0      8,119     --
+lane depth 3           7c81847              sign-off          125.7      0          8.0     0         0      4,011     25,141
+top, ECO drain_order   7c81847              sign-off          49.3       0          9.8     0         0      8,157     --
 =====================  ===================  ================  =========  =========  ======  ========  =====  ========  ======
 
 Hold is not timed before the clock tree is built, and DRC only on a routed
@@ -81,3 +83,6 @@ Records
 * ``release.rst``: ``make signoff`` in one invocation from a fresh clone, the
   release runs of both levels and the hand-off, on the release commit
   cd26b5c, with the earlier attempt and the release candidate 3c811ac.
+* ``eco_drain_order.rst``: release 1.1, the functional ECO on the routed top
+  that makes the drain serve the oldest tile first, with its timing before and
+  after, the frozen figures and its sign-off.

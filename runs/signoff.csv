@@ -18,6 +18,27 @@ holm_twe,setup_slack_ns,0.054441
 holm_twe,synth_cells,22747
 holm_twe,timed_endpoints,45110
 holm_twe,wire_length_um,824579
+holm_twe_drain_order,bench_distinct_tile_cycles,132
+holm_twe_drain_order,bench_lopsided_pair_tile_cycles,62
+holm_twe_drain_order,bench_lopsided_tile_cycles,57.5
+holm_twe_drain_order,bench_power_virus_from_ns,257
+holm_twe_drain_order,bench_power_virus_tile_cycles,36
+holm_twe_drain_order,bench_power_virus_to_ns,581
+holm_twe_drain_order,bench_top_lane_read_cycles,16
+holm_twe_drain_order,bench_uniform_tile_cycles,36
+holm_twe_drain_order,cell_area_um2,8157.03
+holm_twe_drain_order,core_area_um2,100845
+holm_twe_drain_order,die_area_um2,101839
+holm_twe_drain_order,excepted_endpoints,356
+holm_twe_drain_order,exceptions,10
+holm_twe_drain_order,hold_slack_ns,0.009762
+holm_twe_drain_order,max_delays_ns,1
+holm_twe_drain_order,period_ns,1
+holm_twe_drain_order,power_mw,158.57
+holm_twe_drain_order,setup_slack_ns,0.049263
+holm_twe_drain_order,synth_cells,22964
+holm_twe_drain_order,timed_endpoints,45114
+holm_twe_drain_order,wire_length_um,837110
 twe_lane,bench_distinct_tile_cycles,132
 twe_lane,bench_power_virus_from_ns,261
 twe_lane,bench_power_virus_tile_cycles,36

@@ -23,7 +23,9 @@ file                           content
                                flop (black)
 ``twe_lane_routed.png``        lane after routing and fill
 ``holm_twe_ir.png``            top's static drop on VDD and VSS at the power
-                               virus load, scale 0 to 3%
+                               virus load, scale 0 to 3%, of release 1.1:
+                               drawn by ``make handoff`` from the ECO's
+                               sign-off run (commit 7c81847)
 ``twe_lane_ir.png``            lane's static drop on VDD and VSS at the power
                                virus load, scale 0 to 0.2%
 =============================  ================================================
