@@ -37,6 +37,8 @@ lane depth 3           cd26b5c              release           125.7      0      
 top, port hold         cd26b5c              release           54.4       0          9.7     0         0      8,119     --
 lane depth 3           7c81847              sign-off          125.7      0          8.0     0         0      4,011     25,141
 top, ECO drain_order   7c81847              sign-off          49.3       0          9.8     0         0      8,157     --
+lane depth 3           7c81847              release           125.7      0          8.0     0         0      4,011     25,141
+top, ECO drain_order   7c81847              release           49.3       0          9.8     0         0      8,157     --
 =====================  ===================  ================  =========  =========  ======  ========  =====  ========  ======
 
 Hold is not timed before the clock tree is built, and DRC only on a routed

@@ -208,8 +208,22 @@ manifest script matched the ECO's report to the frozen start layout
 found another digest. Commit 7d0b623 matches the exact path first.
 
 ``make release`` began at 13:40 UTC on the same build. The lane gave SIGNOFF
-PASS with the release bars, 28 checks. The release run of
-``holm_twe_drain_order`` was still running when this record was committed.
+PASS with the release bars, 28 checks. ``holm_twe_drain_order``
+then gave SIGNOFF PASS with the release bars, 31 checks, at 15:52 UTC (7,921 s
+for both):
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 456 s
+   PASS  slack        42 of 42 items passed, 896 s
+   PASS  mutants      2 of 2 items passed, 5909 s
+   PASS  drc          3 of 3 items passed, 6566 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS holm_twe_drain_order: 31 passed; not applicable: antenna, rebuilt, faults
+
+The mutants stood at 26 of 30 with 2 proved equivalent and control 20 of 20,
+as in the sign-off run.
 
 Equivalence
 -----------
