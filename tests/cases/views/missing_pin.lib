@@ -1,0 +1,44 @@
+/* Bad-input cases of scripts/compare_views.py: a released view of two pins, written by hand, the input pin left out */
+library(case) {
+  lu_table_template(hold_table) {
+    variable_1 : related_pin_transition;
+    variable_2 : constrained_pin_transition;
+    index_1("10, 40");
+    index_2("10, 40");
+  }
+  lu_table_template(delay_table) {
+    variable_1 : input_net_transition;
+    variable_2 : total_output_net_capacitance;
+    index_1("10, 40");
+    index_2("1, 8");
+  }
+  cell(case) {
+    pin("q") {
+      direction : output;
+      timing() {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        cell_rise(delay_table) {
+ values("100.0,110.0",\
+ "105.0,115.0");
+        }
+        cell_fall(delay_table) {
+ values("101.0,111.0",\
+ "106.0,116.0");
+        }
+      }
+      timing() {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        cell_rise(delay_table) {
+ values("104.0,114.0",\
+ "109.0,119.0");
+        }
+        cell_fall(delay_table) {
+ values("105.0,115.0",\
+ "110.0,120.0");
+        }
+      }
+    }
+  }
+}
