@@ -3,7 +3,8 @@
 YOSYS ?= yosys
 CHECKS ?= $(BUILD)/checks
 CHECK_CASES := tests/cases/checks
-LANE_LAYOUT := $(BUILD)/twe_lane
+LANE_LAYOUT ?= $(BUILD)/twe_lane
+LANE_SIGNOFF ?= $(BUILD)/signoff/twe_lane
 # The top's layout, sign-off run and RTL lists, which the ECO's checks name instead
 TOP_LAYOUT ?= $(BUILD)/holm_twe
 TOP_SIGNOFF ?= $(BUILD)/signoff/holm_twe
@@ -41,7 +42,7 @@ check-slvt-cases:
 .PHONY: check-ir check-ir-cases
 check-ir:
 	@echo "check: static IR drop of the lane and the top"
-	@$(PYTHON) scripts/ir_total.py --level twe_lane=$(BUILD)/signoff/twe_lane/report.json \
+	@$(PYTHON) scripts/ir_total.py --level twe_lane=$(LANE_SIGNOFF)/report.json \
 	 --level holm_twe=$(TOP_SIGNOFF)/report.json --scale 1.25 --limit 3
 
 check-ir-cases:

@@ -1,0 +1,167 @@
+# Release 1.2: the lane respun for power
+#
+# The respin starts from release 1.0's placed lane, which the release's stages rebuild, and runs stages of its
+# own from the clock tree on, in $(BUILD)/power/twe_lane. Its scripts are in flow/power; the release's stages
+# and their keys do not read them.
+
+POWER_LANE := $(BUILD)/power/twe_lane
+POWER_FLOW_FILES = $(wildcard flow/power/*.tcl) flow/settings.tcl flow/checks.tcl flow/libraries.tcl flow/lane_views.tcl \
+                   scripts/gds_rewrite.py
+POWER_LANE_ENV = LEVEL=twe_lane BUILD=$(POWER_LANE) SDC=$(LANE_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+                 START_DB=$(BUILD)/twe_lane/4_place.odb START_CTS_DB=$(BUILD)/twe_lane/5_cts.odb \
+                 START_ROUTE_DB=$(BUILD)/twe_lane/6_route.odb
+POWER_CONFIG := signoff/twe_lane_power.toml
+CELL_LEFS = $(foreach flavor,L R SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+
+# Run one stage of the respin: folder, script, log name, environment
+define power_stage_recipe
+	@echo "layout: power $(3) of twe_lane in $(1)"
+	@mkdir -p $(1)
+	@env $(4) $(LAYPNR) -exit -threads $(THREADS) flow/power/$(2).tcl > $(1)/$(3).log 2>&1 \
+	 || { tail -30 $(1)/$(3).log; echo "layout: power $(3) of twe_lane failed, see $(1)/$(3).log"; exit 1; }
+	@grep -E '^(power|check|cts|route|finish|FAIL)[:]' $(1)/$(3).log | grep -v ' runs from scan_in' || true
+endef
+
+# Stage keys: release 1.0's routed lane, the respin's scripts and the constraints
+# The respin is an ECO on release 1.0's routed lane (flow/power/eco.tcl); flow/power/cts.tcl and route.tcl
+# build a lane of the respin's own from release 1.0's placement, and serve the trials of runs/lane_power.rst.
+power-eco-lane_KEY := $(call hash_text,$(LAYOUT_SETTINGS) $(route-lane_KEY))$(call hash_files,$(POWER_FLOW_FILES) $(LANE_SDC))
+power-final-lane_KEY := $(call hash_text,$(power-eco-lane_KEY))
+power-views-lane_KEY := $(call hash_text,$(power-final-lane_KEY))
+
+$(POWER_LANE)/eco.done.$(power-eco-lane_KEY): | route-lane
+	@rm -f $(POWER_LANE)/*.done.*
+	$(call power_stage_recipe,$(POWER_LANE),eco,eco,$(POWER_LANE_ENV))
+	@touch $@
+$(POWER_LANE)/finish.done.$(power-final-lane_KEY): $(POWER_LANE)/eco.done.$(power-eco-lane_KEY)
+	$(call power_stage_recipe,$(POWER_LANE),finish,finish,$(POWER_LANE_ENV))
+	@touch $@
+
+# Views of the respun lane, one session a corner and one for the shift constraints, as release 1.0's
+$(POWER_LANE)/views.done.$(power-views-lane_KEY): $(POWER_LANE)/finish.done.$(power-final-lane_KEY)
+	@for corner in slow typical fast shift; do \
+	   echo "layout: $$corner views of the respun twe_lane"; \
+	   if [ $$corner = shift ]; then setting="CORNER=slow SIGNOFF_MODE=shift"; else setting="CORNER=$$corner"; fi; \
+	   env $$setting $(POWER_LANE_ENV) NETLIST=$(LANE_SYNTH)/synth.v $(LAYPNR) -exit -threads $(THREADS) flow/lane_views.tcl \
+	     > $(POWER_LANE)/views_$$corner.log 2>&1 \
+	   || { tail -20 $(POWER_LANE)/views_$$corner.log; echo "views of the respun twe_lane failed"; exit 1; }; \
+	   grep -E '^views[:]' $(POWER_LANE)/views_$$corner.log; \
+	 done
+	@touch $@
+
+.PHONY: power-eco-lane power-final-lane power-views-lane
+power-eco-lane: $(POWER_LANE)/eco.done.$(power-eco-lane_KEY)
+power-final-lane: $(POWER_LANE)/finish.done.$(power-final-lane_KEY)
+power-views-lane: $(POWER_LANE)/views.done.$(power-views-lane_KEY)
+
+# The respun lane's LEF must be release 1.0's, byte for byte
+.PHONY: power-lef-lane
+power-lef-lane: power-views-lane views-lane
+	@cmp $(BUILD)/twe_lane/views/twe_lane.lef $(POWER_LANE)/views/twe_lane.lef \
+	 && echo "power: the respun lane's LEF equals release 1.0's" \
+	 || { echo "power: the respun lane's LEF differs from release 1.0's"; exit 1; }
+
+# Power breakdown of a lane layout from a sign-off run's power table: make power-breakdown LAYOUT=... RUN=...
+.PHONY: power-breakdown
+power-breakdown:
+	$(PYTHON) scripts/lane_power.py --netlist $(LAYOUT)/final.v $(CELL_LEFS) --instances $(RUN)/power/instances.tsv \
+	 --title "$(LAYOUT)" $(if $(CSV),--csv $(CSV))
+
+# A trial of the respin in a folder of its own, with settings from the environment (POWER_<NAME>=value),
+# judged by sign-off's power, slack and clock checks and the breakdown: make power-trial-NAME TRIAL='POWER_...=...'
+# power-trial-NAME builds a lane of the respin's own from release 1.0's placement, power-eco-trial-NAME runs the
+# ECO on release 1.0's routed lane.
+power-trial-%: route-lane
+	@rm -rf $(BUILD)/power/trials/$*
+	$(call power_stage_recipe,$(BUILD)/power/trials/$*,cts,cts,$(subst $(POWER_LANE),$(BUILD)/power/trials/$*,$(POWER_LANE_ENV)) $(TRIAL))
+	$(call power_stage_recipe,$(BUILD)/power/trials/$*,route,route,$(subst $(POWER_LANE),$(BUILD)/power/trials/$*,$(POWER_LANE_ENV)) $(TRIAL))
+	$(call power_stage_recipe,$(BUILD)/power/trials/$*,finish,finish,$(subst $(POWER_LANE),$(BUILD)/power/trials/$*,$(POWER_LANE_ENV)) $(TRIAL))
+	-signoff run $(POWER_CONFIG) --only power,slack,clocks,goals -j $(THREADS) -D build=$(BUILD) \
+	 -D layout=$(BUILD)/power/trials/$* --out $(BUILD)/signoff/trial_$* | grep -E '^(PASS|FAIL|figures|        fail)'
+	$(PYTHON) scripts/lane_power.py --netlist $(BUILD)/power/trials/$*/final.v $(CELL_LEFS) \
+	 --instances $(BUILD)/signoff/trial_$*/power/instances.tsv --title "trial $*: $(TRIAL)"
+
+power-eco-trial-%: route-lane
+	@rm -rf $(BUILD)/power/trials/$*
+	$(call power_stage_recipe,$(BUILD)/power/trials/$*,eco,eco,$(subst $(POWER_LANE),$(BUILD)/power/trials/$*,$(POWER_LANE_ENV)) $(TRIAL))
+	$(call power_stage_recipe,$(BUILD)/power/trials/$*,finish,finish,$(subst $(POWER_LANE),$(BUILD)/power/trials/$*,$(POWER_LANE_ENV)) $(TRIAL))
+	-signoff run $(POWER_CONFIG) --only power,slack,clocks,goals -j $(THREADS) -D build=$(BUILD) \
+	 -D layout=$(BUILD)/power/trials/$* --out $(BUILD)/signoff/trial_$* | grep -E '^(PASS|FAIL|figures|        fail)'
+	$(PYTHON) scripts/lane_power.py --netlist $(BUILD)/power/trials/$*/final.v $(CELL_LEFS) \
+	 --instances $(BUILD)/signoff/trial_$*/power/instances.tsv --title "trial $*: $(TRIAL)"
+
+# Release 1.2's top: release 1.1's routed top, copied as it stands and streamed again with the respun lane
+POWER_TOP := $(BUILD)/power/holm_twe
+POWER_TOP_CONFIG := signoff/holm_twe_power.toml
+POWER_LANE_LEF := $(POWER_LANE)/views/twe_lane.lef
+POWER_LANE_LIB := $(POWER_LANE)/views/twe_lane_SS.lib
+POWER_TOP_ENV = LEVEL=holm_twe BUILD=$(POWER_TOP) SDC=$(TOP_SDC) PLATFORM_DIR=$(PLATFORM_DIR) START_LAYOUT=$(ECO_LAYOUT) \
+                LANE_LEF=$(POWER_LANE_LEF) LANE_LIB=$(POWER_LANE_LIB) LANE_GDS=$(POWER_LANE)/final.gds
+power-top_KEY := $(call hash_text,$(LAYOUT_SETTINGS) $(eco-final_KEY) $(power-views-lane_KEY))$(call hash_files,flow/power/top_stream.tcl flow/checks.tcl scripts/gds_rewrite.py)
+$(POWER_TOP)/finish.done.$(power-top_KEY): | eco-final power-lef-lane
+	@rm -f $(POWER_TOP)/*.done.*
+	$(call power_stage_recipe,$(POWER_TOP),top_stream,finish,$(POWER_TOP_ENV))
+	@touch $@
+.PHONY: power-top
+power-top: $(POWER_TOP)/finish.done.$(power-top_KEY)
+
+# Views of release 1.2's top, with the respun lane's views, one session a corner and one for shift
+power-top-views_KEY := $(call hash_text,$(power-top_KEY))$(call hash_files,flow/top_views.tcl $(TOP_SDC))
+$(POWER_TOP)/views.done.$(power-top-views_KEY): $(POWER_TOP)/finish.done.$(power-top_KEY)
+	@for corner in slow typical fast shift; do \
+	   echo "layout: $$corner views of release 1.2's holm_twe"; \
+	   if [ $$corner = shift ]; then setting="CORNER=slow SIGNOFF_MODE=shift"; else setting="CORNER=$$corner"; fi; \
+	   env $$setting $(POWER_TOP_ENV) $(LAYPNR) -exit -threads $(THREADS) flow/top_views.tcl > $(POWER_TOP)/views_$$corner.log 2>&1 \
+	   || { tail -20 $(POWER_TOP)/views_$$corner.log; echo "views of release 1.2's holm_twe failed"; exit 1; }; \
+	   grep -E '^views[:]' $(POWER_TOP)/views_$$corner.log; \
+	 done
+	@touch $@
+.PHONY: power-top-views
+power-top-views: $(POWER_TOP)/views.done.$(power-top-views_KEY)
+
+# The respun lane's input hold and least clock-to-output arcs at SS and FF against release 1.0's, within 5 ps
+# The top's tree was balanced against the released lane, so these arcs are the lane's contract with it.
+.PHONY: power-compare-views power-cases
+power-compare-views: power-views-lane views-lane
+	@$(PYTHON) scripts/compare_views.py --bound 5 \
+	 --corner SS=$(BUILD)/twe_lane/views/twe_lane_SS.lib:$(POWER_LANE)/views/twe_lane_SS.lib \
+	 --corner FF=$(BUILD)/twe_lane/views/twe_lane_FF.lib:$(POWER_LANE)/views/twe_lane_FF.lib
+
+# The respin's own scripts on their bad inputs
+VIEW_CASES := tests/cases/views
+POWER_CASES := tests/cases/power
+BREAKDOWN_FAILURE := ^power breakdown: FAIL$(comma)
+power-cases:
+	@mkdir -p $(CHECKS)/cases
+	$(call expect_failure,views_hold_later,$(PYTHON) scripts/compare_views.py --corner SS=$(VIEW_CASES)/released.lib:$(VIEW_CASES)/hold_later.lib,$(CHECKS)/cases/views_hold_later.log,$(SCRIPT_FAILURE))
+	$(call expect_failure,views_output_earlier,$(PYTHON) scripts/compare_views.py --corner SS=$(VIEW_CASES)/released.lib:$(VIEW_CASES)/output_earlier.lib,$(CHECKS)/cases/views_output_earlier.log,$(SCRIPT_FAILURE))
+	$(call expect_failure,views_missing_pin,$(PYTHON) scripts/compare_views.py --corner SS=$(VIEW_CASES)/released.lib:$(VIEW_CASES)/missing_pin.lib,$(CHECKS)/cases/views_missing_pin.log,$(SCRIPT_FAILURE))
+	$(call expect_failure,power_breakdown_missing_cell,$(PYTHON) scripts/lane_power.py --netlist $(POWER_CASES)/netlist.v $(CELL_LEFS) --instances $(POWER_CASES)/missing_cell.tsv,$(CHECKS)/cases/power_missing_cell.log,$(BREAKDOWN_FAILURE))
+	$(call expect_failure,power_breakdown_extra_cell,$(PYTHON) scripts/lane_power.py --netlist $(POWER_CASES)/netlist.v $(CELL_LEFS) --instances $(POWER_CASES)/extra_cell.tsv,$(CHECKS)/cases/power_extra_cell.log,$(BREAKDOWN_FAILURE))
+	$(call expect_failure,power_breakdown_unreadable,$(PYTHON) scripts/lane_power.py --netlist $(POWER_CASES)/netlist.v $(CELL_LEFS) --instances $(POWER_CASES)/unreadable.tsv,$(CHECKS)/cases/power_unreadable.log,$(BREAKDOWN_FAILURE))
+	@$(PYTHON) scripts/compare_views.py --corner SS=$(VIEW_CASES)/released.lib:$(VIEW_CASES)/finer_index.lib > $(CHECKS)/cases/views_finer_index.log \
+	 && echo "cases: views_finer_index passes as it must" || { cat $(CHECKS)/cases/views_finer_index.log; exit 1; }
+check-cases: power-cases
+
+# Release 1.1's layout, by SHA-256 of its GDS, rebuilt by the ECO's stages on release 1.0's
+RELEASE_ECO_GDS := d6586aca9e60abc94fd82369796e534c3c47e0b31805029e4b28ee1d3a266199
+.PHONY: release-1.1-gds
+release-1.1-gds: release-gds eco-final
+	@echo "$(RELEASE_ECO_GDS)  $(ECO_LAYOUT)/final.gds" > $(BUILD)/release-1.1.sha256
+	@sha256sum $(ECO_LAYOUT)/final.gds | tee -a $(BUILD)/release-rebuild.sha256
+	@sha256sum -c $(BUILD)/release-1.1.sha256 || { echo "power: the rebuilt ECO layout differs from release 1.1"; exit 1; }
+
+# Everything that release 1.2's sign-off reads
+.PHONY: power-build
+power-build: release-1.1-gds eco-views eco-source power-lef-lane power-compare-views power-top power-top-views
+	@sha256sum $(POWER_LANE)/final.gds $(POWER_TOP)/final.gds
+
+# Own checks on release 1.2's layout: the respun lane in release 1.1's top
+POWER_CHECK_SETTINGS = LANE_LAYOUT=$(POWER_LANE) LANE_SIGNOFF=$(BUILD)/signoff/twe_lane_power TOP_LAYOUT=$(POWER_TOP) \
+  TOP_SIGNOFF=$(BUILD)/signoff/holm_twe_power TOP_SCAN_LOG=$(ECO_LAYOUT)/eco.log \
+  TOP_RTL_LISTS="-f $(ECO_SRC)/$(LANE_LIST) -f $(ECO_SRC)/$(TOP_LIST)" FLAT_TOP_BUILD=$(BUILD)/power FLAT_LANE_BUILD=$(BUILD)/power \
+  CHECKS=$(BUILD)/power/checks TOP_TARGETS="power-top power-top-views" TOP_BENCH_LIST=$(ECO_SRC)/tb/holm_twe_tb.f \
+  VECTORS=$(BUILD)/power/vectors
+.PHONY: own-checks-power
+own-checks-power: power-build
+	$(MAKE) --no-print-directory own-checks $(POWER_CHECK_SETTINGS)
