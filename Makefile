@@ -17,6 +17,7 @@ include tools/checks.mk
 include tools/power.mk
 include tools/handoff.mk
 include tools/eco.mk
+include tools/respin.mk
 
 # Sign-off checks that need only the sources, coverage included since the RTL is frozen
 .PHONY: function-lane function-top
@@ -33,23 +34,39 @@ early-lane: place-lane
 early-top: synth-top views-lane
 	signoff run signoff/holm_twe.toml --early $(TOP_SYNTH)/synth.v -j $(THREADS)
 
+# The respun lane's early checks on the ECO's routed layout, before fill, and its contract with the top
+.PHONY: early-power-lane
+early-power-lane: power-eco-lane
+	signoff run $(POWER_CONFIG) --early $(POWER_LANE)/6_route.def -j $(THREADS) -D layout=$(POWER_LANE) \
+	 --out $(BUILD)/signoff/twe_lane_power.early
+
 # Floorplan and scan targets of the placed lane, and the check's own bad cases
 .PHONY: check-floorplan
 check-floorplan: place-lane
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_floorplan.py --level twe_lane --def $(BUILD)/twe_lane/4_place.def
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_floorplan.py --cases tests/cases/floorplan
 
-# Every level rebuilt and signed off, the lane first, with the figures written to runs/signoff.csv
-# Release 1.1 is the ECO drain_order on the routed top of release 1.0. The frozen layouts are rebuilt and
-# compared with release 1.0's GDS, then the lane and the ECO's top are signed off one after the other, since
-# the top's mutant score sits at its bar and an undecided proof on a loaded machine counts as a survivor.
+# Every release rebuilt, and release 1.2 signed off, the lane first, with the figures written to runs/signoff.csv
+# Release 1.0's layouts and release 1.1's ECO are rebuilt and compared with their GDS checksums. Release 1.2 is
+# the lane respun for power by an ECO on release 1.0's routed lane, in release 1.1's routed top as it stands:
+# its lane is signed off first, since the top reads that run's report, then the top, then the own checks.
 # A release run compares its figures with that table, so it follows this target on the same build.
 .PHONY: signoff release
-signoff: release-gds views-lane eco-final eco-views eco-source
-	signoff run signoff/twe_lane.toml -j $(THREADS) -D build=$(BUILD) --record
-	signoff run $(ECO_CONFIG) -j $(THREADS) -D build=$(BUILD) -D lane=$(BUILD) --record
-	$(MAKE) --no-print-directory own-checks-eco
+signoff: power-build
+	signoff run $(POWER_CONFIG) -j $(THREADS) -D build=$(BUILD) -D layout=$(POWER_LANE) --record
+	signoff run $(POWER_TOP_CONFIG) -j $(THREADS) -D build=$(BUILD) --record
+	$(MAKE) --no-print-directory own-checks-power
 release:
+	signoff run $(POWER_CONFIG) -j $(THREADS) -D build=$(BUILD) -D layout=$(POWER_LANE) --release --out $(BUILD)/signoff/twe_lane_power.release
+	signoff run $(POWER_TOP_CONFIG) -j $(THREADS) -D build=$(BUILD) --release --out $(BUILD)/signoff/holm_twe_power.release
+
+# Release 1.1's sign-off: the lane of release 1.0 and the ECO's top
+.PHONY: signoff-1.1 release-1.1
+signoff-1.1: release-gds views-lane eco-final eco-views eco-source
+	signoff run signoff/twe_lane.toml -j $(THREADS) -D build=$(BUILD)
+	signoff run $(ECO_CONFIG) -j $(THREADS) -D build=$(BUILD) -D lane=$(BUILD)
+	$(MAKE) --no-print-directory own-checks-eco
+release-1.1:
 	signoff run signoff/twe_lane.toml -j $(THREADS) -D build=$(BUILD) --release --out $(BUILD)/signoff/twe_lane.release
 	signoff run $(ECO_CONFIG) -j $(THREADS) -D build=$(BUILD) -D lane=$(BUILD) --release --out $(BUILD)/signoff/holm_twe_drain_order.release
 
@@ -65,7 +82,8 @@ handoff-1.0:
 # The top's function is checked on the ECO's patched copy, which also shows that both patches apply. The
 # frozen top's RTL is locked and its testbench is kept as released, so their function checks stand from
 # release 1.0.
-CI_STEPS := tool-versions function-lane function-eco eco-bench place-lane equivalence-lane early-lane early-top check-floorplan
+CI_STEPS := tool-versions function-lane function-eco eco-bench place-lane equivalence-lane early-lane early-top check-floorplan \
+            early-power-lane power-cases
 .PHONY: ci
 ci:
 	@mkdir -p $(BUILD)
