@@ -268,6 +268,14 @@ check-handoff-cases:
 	$(call expect_failure,handoff_report_of_other_layout,$(PYTHON) scripts/handoff_manifest.py --root $(CHECK_CASES)/handoff_views \
 	 --out $(CHECKS)/cases/handoff_other_layout.txt --signed $(CHECK_CASES)/handoff_views/report_other_layout.json=$(CHECK_CASES)/handoff_views/twe_lane/twe_lane.lef \
 	 twe_lane/twe_lane.lef,$(CHECKS)/cases/handoff_other_layout.log,$(SCRIPT_FAILURE))
+	$(call expect_failure,handoff_open_not_pending,$(PYTHON) scripts/handoff_manifest.py --root $(CHECK_CASES)/handoff_views \
+	 --out $(CHECKS)/cases/handoff_open_not_pending.txt --pending $(CHECK_CASES)/handoff_views/pending_other.txt \
+	 --signed $(CHECK_CASES)/handoff_views/report_open.json=$(CHECK_CASES)/handoff_views/twe_lane/twe_lane.lef \
+	 twe_lane/twe_lane.lef,$(CHECKS)/cases/handoff_open_not_pending.log,$(SCRIPT_FAILURE))
+	$(call expect_failure,handoff_open_without_list,$(PYTHON) scripts/handoff_manifest.py --root $(CHECK_CASES)/handoff_views \
+	 --out $(CHECKS)/cases/handoff_open_without_list.txt \
+	 --signed $(CHECK_CASES)/handoff_views/report_open.json=$(CHECK_CASES)/handoff_views/twe_lane/twe_lane.lef \
+	 twe_lane/twe_lane.lef,$(CHECKS)/cases/handoff_open_without_list.log,$(SCRIPT_FAILURE))
 check-cases: check-handoff-cases
 
 # Toggle counts on bad dumps: missing, empty, unreadable, and a window of no cycles

@@ -121,12 +121,12 @@ eco-bench: eco-source
 ECO_CHECK_SETTINGS = TOP_LAYOUT=$(ECO_LAYOUT) TOP_SIGNOFF=$(BUILD)/signoff/holm_twe_$(ECO_NAME) TOP_SCAN_LOG=$(ECO_LAYOUT)/eco.log \
   TOP_RTL_LISTS="-f $(ECO_SRC)/$(LANE_LIST) -f $(ECO_SRC)/$(TOP_LIST)" FLAT_TOP_BUILD=$(ECO_BUILD) CHECKS=$(ECO_BUILD)/checks \
   TOP_TARGETS="eco-final eco-views" TOP_BENCH_LIST=$(ECO_SRC)/tb/holm_twe_tb.f VECTORS=$(ECO_BUILD)/vectors
-.PHONY: own-checks-eco handoff
+.PHONY: own-checks-eco handoff-1.1
 own-checks-eco: eco-final eco-views eco-source
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_SETTINGS)
 
 # Hand-off of release 1.1, the ECO's top with the lane of release 1.0
-handoff: eco-final eco-views eco-source
+handoff-1.1: eco-final eco-views eco-source
 	$(MAKE) --no-print-directory handoff-views $(ECO_CHECK_SETTINGS)
 
 # Sign-off checks of the ECO that need only the patched sources

@@ -5,6 +5,10 @@ HANDOFF := $(BUILD)/handoff
 
 # The top's layout targets and bench list, which release 1.1 names for the ECO's top
 TOP_TARGETS ?= final-top views-top
+# The lane's layout targets, which release 1.2 names for the respun lane
+LANE_TARGETS ?= final-lane views-lane
+# Open items that a delivered run may have, from a pending list; release 1.2 delivers its lane and top open
+HANDOFF_PENDING ?=
 TOP_BENCH_LIST ?= tb/holm_twe_tb.f
 
 # Power-virus run on the routed netlists
@@ -39,7 +43,7 @@ endef
 
 # The netlists are made in a second make call, which finds the routed top database once final-top has built it.
 .PHONY: vectors
-vectors: final-lane $(TOP_TARGETS)
+vectors: $(LANE_TARGETS) $(TOP_TARGETS)
 	@$(MAKE) --no-print-directory $(VECTORS)/done
 
 $(VECTORS)/done: export VECTORS_WINDOW_MODULE = $(vectors_window_module)
@@ -103,12 +107,12 @@ HANDOFF_FILES = $(addprefix twe_lane/,$(call LEVEL_VIEWS,twe_lane)) $(addprefix 
 # The IR maps are drawn into the hand-off folder from the sign-off runs under $(BUILD)/signoff, and the manifest
 # fails unless each run passed on the delivered layout.
 .PHONY: handoff-views
-handoff-views: final-lane views-lane $(TOP_TARGETS) vectors
+handoff-views: $(LANE_TARGETS) $(TOP_TARGETS) vectors
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/twe_lane $(HANDOFF)/holm_twe $(HANDOFF)/vectors
 	@$(MAKE) --no-print-directory ir-maps IR_MAPS=$(HANDOFF)/maps
 	@echo "handoff: collecting into $(HANDOFF)"
 	@for level in twe_lane holm_twe; do \
-	   if [ $$level = holm_twe ]; then layout=$(TOP_LAYOUT); else layout=$(BUILD)/$$level; fi; \
+	   if [ $$level = holm_twe ]; then layout=$(TOP_LAYOUT); else layout=$(LANE_LAYOUT); fi; \
 	   cp $$layout/final.gds $(HANDOFF)/$$level/$$level.gds || exit 1; \
 	   for view in $$level.lef $${level}_SS.lib $${level}_TT.lib $${level}_FF.lib $$level.v \
 	     $${level}_SS.spef $${level}_TT.spef $${level}_FF.spef $${level}_func.sdc $${level}_shift.sdc; do \
@@ -119,6 +123,7 @@ handoff-views: final-lane views-lane $(TOP_TARGETS) vectors
 	@cp $(addprefix $(VECTORS)/,$(VECTOR_OUTPUTS)) $(HANDOFF)/vectors/
 	@rmdir $(HANDOFF)/maps
 	@$(PYTHON) scripts/handoff_manifest.py --root $(HANDOFF) --out $(HANDOFF)/MANIFEST.txt \
-	 --signed $(BUILD)/signoff/twe_lane/report.json=$(BUILD)/twe_lane/final.def,$(BUILD)/twe_lane/final.gds \
+	 $(if $(HANDOFF_PENDING),--pending $(HANDOFF_PENDING)) \
+	 --signed $(LANE_SIGNOFF)/report.json=$(LANE_LAYOUT)/final.def,$(LANE_LAYOUT)/final.gds \
 	 --signed $(TOP_SIGNOFF)/report.json=$(TOP_LAYOUT)/final.def,$(TOP_LAYOUT)/final.gds \
 	 $(HANDOFF_FILES)

@@ -161,7 +161,32 @@ POWER_CHECK_SETTINGS = LANE_LAYOUT=$(POWER_LANE) LANE_SIGNOFF=$(BUILD)/signoff/t
   TOP_SIGNOFF=$(BUILD)/signoff/holm_twe_power TOP_SCAN_LOG=$(ECO_LAYOUT)/eco.log \
   TOP_RTL_LISTS="-f $(ECO_SRC)/$(LANE_LIST) -f $(ECO_SRC)/$(TOP_LIST)" FLAT_TOP_BUILD=$(BUILD)/power FLAT_LANE_BUILD=$(BUILD)/power \
   CHECKS=$(BUILD)/power/checks TOP_TARGETS="power-top power-top-views" TOP_BENCH_LIST=$(ECO_SRC)/tb/holm_twe_tb.f \
-  VECTORS=$(BUILD)/power/vectors
-.PHONY: own-checks-power
+  VECTORS=$(BUILD)/power/vectors LANE_TARGETS="power-final-lane power-views-lane" HANDOFF=$(BUILD)/power/handoff \
+  HANDOFF_PENDING=signoff/pending
+.PHONY: own-checks-power handoff
 own-checks-power: power-build
+	$(MAKE) --no-print-directory power-top-frozen power-compare-views
 	$(MAKE) --no-print-directory own-checks $(POWER_CHECK_SETTINGS)
+
+# Hand-off of release 1.2: the respun lane's views, the top's views with the respun lanes, the vectors on
+# release 1.2's netlists and the IR maps of its sign-off runs, delivered open at the rows of signoff/pending
+handoff: power-build
+	$(MAKE) --no-print-directory handoff-views $(POWER_CHECK_SETTINGS)
+
+# Stand-in for sign-off's frozen check of release 1.2's top (signoff/pending): the top's DEF, database and
+# netlist are release 1.1's byte for byte, and release 1.1's GDS is its release's
+.PHONY: power-top-frozen power-top-frozen-case
+frozen_compare = ( for name in final.def final.odb final.v; do \
+	   a=$$(sha256sum < $(1)/$$name | cut -c1-64); b=$$(sha256sum < $(2)/$$name | cut -c1-64); \
+	   if [ "$$a" != "$$b" ]; then echo "frozen: FAIL$(comma) $(2)/$$name differs from release 1.1's $(1)/$$name"; exit 1; fi; \
+	   echo "frozen: $$name is release 1.1's ($$a)"; \
+	 done; echo "frozen: PASS$(comma) release 1.2's top is release 1.1's routed top" )
+power-top-frozen: release-1.1-gds power-top
+	@$(call frozen_compare,$(ECO_LAYOUT),$(POWER_TOP))
+power-top-frozen-case: power-top
+	@rm -rf $(CHECKS)/cases/frozen_moved && mkdir -p $(CHECKS)/cases/frozen_moved
+	@cp $(POWER_TOP)/final.odb $(POWER_TOP)/final.v $(CHECKS)/cases/frozen_moved/
+	@awk 'BEGIN {done = 0} !done && /^ *- .* \+ PLACED \( [0-9]+ [0-9]+ \)/ {sub(/\+ PLACED \( [0-9]+/, "+ PLACED ( 0"); done = 1} {print}' \
+	 $(POWER_TOP)/final.def > $(CHECKS)/cases/frozen_moved/final.def
+	$(call expect_failure,frozen_moved_cell,$(call frozen_compare,$(ECO_LAYOUT),$(CHECKS)/cases/frozen_moved),$(CHECKS)/cases/frozen_moved.log,^frozen: FAIL$(comma))
+power-cases: power-top-frozen-case
