@@ -132,10 +132,10 @@ IR_MAPS ?= doc/images
 .PHONY: ir-maps
 ir-maps:
 	@mkdir -p $(IR_MAPS)
-	$(PYTHON) scripts/ir_map.py --level twe_lane --run $(BUILD)/signoff/twe_lane --def $(BUILD)/twe_lane/final.def \
+	$(PYTHON) scripts/ir_map.py --level twe_lane --run $(LANE_SIGNOFF) --def $(LANE_LAYOUT)/final.def \
 	 --width 500 --scale-max 0.2 --out $(IR_MAPS)/twe_lane_ir.png
 	$(PYTHON) scripts/ir_map.py --level holm_twe --run $(TOP_SIGNOFF) --def $(TOP_LAYOUT)/final.def \
-	 --lef $(BUILD)/twe_lane/views/twe_lane.lef --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	 --lef $(LANE_LAYOUT)/views/twe_lane.lef --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
 	 --width 1600 --scale-max 3 --out $(IR_MAPS)/holm_twe_ir.png
 
 # Cell counts of both levels, synthesized, placed and routed, and of the whole strip

@@ -2,6 +2,7 @@
 # Hand-off manifest
 
 import argparse
+import fnmatch
 import hashlib
 import json
 import os
@@ -34,14 +35,51 @@ def commit_line():
 
 # Check that a sign-off report passed on exactly these layout files
 # The IR maps are drawn from the report, so it must belong to the delivered layout.
-def check_report(report_path, layout_paths):
+# A run that is OPEN is delivered only if every check that did not pass is open and listed in the pending
+# list given, and the manifest then names what is not signed off
+def read_pending(path):
+    keys = []
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words and not words[0].startswith("#"):
+                keys.append(words[0])
+    return keys
+
+
+def open_items(report, pending):
+    name = report.get("name", "")
+    items = []
+    for check, result in report.get("checks", {}).items():
+        status = result.get("status")
+        if status in ("pass", "n/a"):
+            continue
+        if status != "open":
+            raise CheckError(f"{name}: check {check} is {status}")
+        failed = [item.get("name", "") for item in result.get("items", []) if item.get("status") != "pass"] or ["*"]
+        for item in failed:
+            key = f"{name}:{check}:{item}"
+            if not any(fnmatch.fnmatchcase(key, row) or fnmatch.fnmatchcase(f"{name}:{check}", row) for row in pending):
+                raise CheckError(f"{name}: {check}:{item} is open but not in the pending list")
+            items.append(f"{name} {check}:{item}")
+    if not items:
+        raise CheckError(f"{name} is OPEN but no check is open")
+    return items
+
+
+def check_report(report_path, layout_paths, pending=None, not_signed=None):
     try:
         with open(report_path) as handle:
             report = json.load(handle)
     except (OSError, ValueError) as error:
         raise CheckError(f"cannot read the sign-off report {report_path} ({error})")
-    if report.get("verdict") != "PASS":
-        raise CheckError(f"{report_path} says {report.get('verdict')}, not PASS")
+    verdict = report.get("verdict")
+    if verdict == "OPEN" and pending is not None:
+        items = open_items(report, pending)
+        not_signed.extend(items)
+        print(f"handoff: {report_path} is OPEN, not signed off at: {', '.join(items)}", flush=True)
+    elif verdict != "PASS":
+        raise CheckError(f"{report_path} says {verdict}, not PASS")
     inputs = report.get("inputs", {})
     for layout in layout_paths:
         digest = sha256_of(layout)
@@ -66,14 +104,21 @@ def main():
     parser.add_argument("--out", required=True, help="manifest to write")
     parser.add_argument("--signed", action="append", default=[], metavar="REPORT=LAYOUT,...",
                         help="a sign-off report.json and the layout files that it must have passed on")
+    parser.add_argument("--pending", help="a pending list: a run that is OPEN on its rows alone is delivered, and named")
     parser.add_argument("files", nargs="+", help="paths of the delivered files under --root")
     arguments = parser.parse_args()
 
     # Check that each level's sign-off report belongs to its layout
+    not_signed = []
+    try:
+        pending = read_pending(arguments.pending) if arguments.pending else None
+    except OSError as error:
+        print(f"handoff: FAIL, cannot read the pending list ({error})")
+        return 1
     for entry in arguments.signed:
         report, _, layouts = entry.partition("=")
         try:
-            check_report(report, [layout for layout in layouts.split(",") if layout])
+            check_report(report, [layout for layout in layouts.split(",") if layout], pending, not_signed)
         except (CheckError, OSError) as error:
             print(f"handoff: FAIL, {error}")
             return 1
@@ -109,7 +154,10 @@ def main():
 
     with open(arguments.out, "w") as handle:
         handle.write("Holm-TWE hand-off\n")
-        handle.write(f"commit {commit}\n\n")
+        handle.write(f"commit {commit}\n")
+        for item in not_signed:
+            handle.write(f"not signed off: {item}\n")
+        handle.write("\n")
         handle.write(f"{'sha256':<64}  {'bytes':>12}  path\n")
         for digest, size, name in rows:
             handle.write(f"{digest}  {size:>12}  {name}\n")
