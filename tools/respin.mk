@@ -165,7 +165,7 @@ POWER_CHECK_SETTINGS = LANE_LAYOUT=$(POWER_LANE) LANE_SIGNOFF=$(BUILD)/signoff/t
   HANDOFF_PENDING=signoff/pending
 .PHONY: own-checks-power handoff
 own-checks-power: power-build
-	$(MAKE) --no-print-directory power-top-frozen power-compare-views
+	$(MAKE) --no-print-directory power-top-frozen power-top-frozen-case power-compare-views
 	$(MAKE) --no-print-directory own-checks $(POWER_CHECK_SETTINGS)
 
 # Hand-off of release 1.2: the respun lane's views, the top's views with the respun lanes, the vectors on
@@ -189,4 +189,3 @@ power-top-frozen-case: power-top
 	@awk 'BEGIN {done = 0} !done && /^ *- .* \+ PLACED \( [0-9]+ [0-9]+ \)/ {sub(/\+ PLACED \( [0-9]+/, "+ PLACED ( 0"); done = 1} {print}' \
 	 $(POWER_TOP)/final.def > $(CHECKS)/cases/frozen_moved/final.def
 	$(call expect_failure,frozen_moved_cell,$(call frozen_compare,$(ECO_LAYOUT),$(CHECKS)/cases/frozen_moved),$(CHECKS)/cases/frozen_moved.log,^frozen: FAIL$(comma))
-power-cases: power-top-frozen-case
