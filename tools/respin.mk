@@ -161,7 +161,7 @@ POWER_CHECK_SETTINGS = LANE_LAYOUT=$(POWER_LANE) LANE_SIGNOFF=$(BUILD)/signoff/t
   TOP_SIGNOFF=$(BUILD)/signoff/holm_twe_power TOP_SCAN_LOG=$(ECO_LAYOUT)/eco.log \
   TOP_RTL_LISTS="-f $(ECO_SRC)/$(LANE_LIST) -f $(ECO_SRC)/$(TOP_LIST)" FLAT_TOP_BUILD=$(BUILD)/power FLAT_LANE_BUILD=$(BUILD)/power \
   CHECKS=$(BUILD)/power/checks TOP_TARGETS="power-top power-top-views" TOP_BENCH_LIST=$(ECO_SRC)/tb/holm_twe_tb.f \
-  VECTORS=$(BUILD)/power/vectors LANE_TARGETS="power-final-lane power-views-lane" HANDOFF=$(BUILD)/power/handoff \
+  VECTORS=$(BUILD)/power/vectors LANE_TARGETS="power-final-lane power-views-lane" \
   HANDOFF_PENDING=signoff/pending
 .PHONY: own-checks-power handoff
 own-checks-power: power-build
