@@ -189,3 +189,8 @@ power-top-frozen-case: power-top
 	@awk 'BEGIN {done = 0} !done && /^ *- .* \+ PLACED \( [0-9]+ [0-9]+ \)/ {sub(/\+ PLACED \( [0-9]+/, "+ PLACED ( 0"); done = 1} {print}' \
 	 $(POWER_TOP)/final.def > $(CHECKS)/cases/frozen_moved/final.def
 	$(call expect_failure,frozen_moved_cell,$(call frozen_compare,$(ECO_LAYOUT),$(CHECKS)/cases/frozen_moved),$(CHECKS)/cases/frozen_moved.log,^frozen: FAIL$(comma))
+
+# The power-virus vectors on release 1.2's netlists, which make handoff also builds
+.PHONY: power-vectors
+power-vectors: power-build
+	$(MAKE) --no-print-directory vectors $(POWER_CHECK_SETTINGS)
