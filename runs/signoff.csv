@@ -39,6 +39,27 @@ holm_twe_drain_order,setup_slack_ns,0.049263
 holm_twe_drain_order,synth_cells,22964
 holm_twe_drain_order,timed_endpoints,45114
 holm_twe_drain_order,wire_length_um,837110
+holm_twe_power,bench_distinct_tile_cycles,132
+holm_twe_power,bench_lopsided_pair_tile_cycles,62
+holm_twe_power,bench_lopsided_tile_cycles,57.5
+holm_twe_power,bench_power_virus_from_ns,257
+holm_twe_power,bench_power_virus_tile_cycles,36
+holm_twe_power,bench_power_virus_to_ns,581
+holm_twe_power,bench_top_lane_read_cycles,16
+holm_twe_power,bench_uniform_tile_cycles,36
+holm_twe_power,cell_area_um2,8157.03
+holm_twe_power,core_area_um2,100845
+holm_twe_power,die_area_um2,101839
+holm_twe_power,excepted_endpoints,356
+holm_twe_power,exceptions,10
+holm_twe_power,hold_slack_ns,0.009762
+holm_twe_power,max_delays_ns,1
+holm_twe_power,period_ns,1
+holm_twe_power,power_mw,156.86
+holm_twe_power,setup_slack_ns,0.049263
+holm_twe_power,synth_cells,22964
+holm_twe_power,timed_endpoints,45114
+holm_twe_power,wire_length_um,837110
 twe_lane,bench_distinct_tile_cycles,132
 twe_lane,bench_power_virus_from_ns,261
 twe_lane,bench_power_virus_tile_cycles,36
@@ -57,3 +78,21 @@ twe_lane,setup_slack_ns,0.125742
 twe_lane,synth_cells,17089
 twe_lane,timed_endpoints,26936
 twe_lane,wire_length_um,140349
+twe_lane_power,bench_distinct_tile_cycles,132
+twe_lane_power,bench_power_virus_from_ns,261
+twe_lane_power,bench_power_virus_tile_cycles,36
+twe_lane_power,bench_power_virus_to_ns,585
+twe_lane_power,bench_top_lane_read_cycles,16
+twe_lane_power,bench_uniform_tile_cycles,36
+twe_lane_power,cell_area_um2,3833.85
+twe_lane_power,core_area_um2,6571.5
+twe_lane_power,die_area_um2,6750.66
+twe_lane_power,excepted_endpoints,0
+twe_lane_power,exceptions,2
+twe_lane_power,hold_slack_ns,0.006186
+twe_lane_power,period_ns,1
+twe_lane_power,power_mw,6.46652
+twe_lane_power,setup_slack_ns,0.113687
+twe_lane_power,synth_cells,17089
+twe_lane_power,timed_endpoints,26936
+twe_lane_power,wire_length_um,139463
