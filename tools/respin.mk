@@ -194,3 +194,11 @@ power-top-frozen-case: power-top
 .PHONY: power-vectors
 power-vectors: power-build
 	$(MAKE) --no-print-directory vectors $(POWER_CHECK_SETTINGS)
+
+# IR maps of release 1.2's sign-off runs in doc/images, and the respun lane's routed picture
+.PHONY: power-ir-maps power-pictures
+power-ir-maps:
+	$(MAKE) --no-print-directory ir-maps LANE_SIGNOFF=$(BUILD)/signoff/twe_lane_power LANE_LAYOUT=$(POWER_LANE) \
+	 TOP_SIGNOFF=$(BUILD)/signoff/holm_twe_power TOP_LAYOUT=$(POWER_TOP)
+power-pictures: power-final-lane
+	convert $(POWER_LANE)/final.png -resize 500x doc/images/twe_lane_power_routed.png
