@@ -48,6 +48,37 @@ target                 what it checks
 ``own-checks``         all of the above, with a count of passed and failed
 =====================  =======================================================
 
+Release 1.2 adds three checks of its own, in ``tools/respin.mk``.
+``make own-checks-power`` runs them and then every check above on release
+1.2's layout (the respun lane in release 1.1's top), into
+``build/power/checks/``:
+
+==========================  ==================================================
+target                      what it checks
+==========================  ==================================================
+``power-compare-views``     the respun lane's input hold and least
+                            clock-to-output arcs at SS and FF against release
+                            1.0's, at the released tables' index points, each
+                            within 5 ps (``scripts/compare_views.py``)
+``power-lef-lane``          the respun lane's LEF equals release 1.0's, byte
+                            for byte
+``power-top-frozen``        release 1.2's top DEF, database and netlist are
+                            release 1.1's byte for byte; it stands in for
+                            sign-off's ``frozen`` of ``holm_twe_power``
+``power-cases``             the arc comparison fails on a hold value 6.5 ps
+                            later, a clock-to-output 6 ps earlier and a
+                            missing pin, and passes the same tables on a finer
+                            index; the power breakdown fails on a table with
+                            a cell missing, an extra cell and an unreadable
+                            value (``make check-cases`` runs it)
+``power-top-frozen-case``   the frozen stand-in fails on release 1.1's DEF
+                            with one cell moved
+==========================  ==================================================
+
+``scripts/lane_power.py`` (``make power-breakdown``) is no pass or fail
+check: it sums a sign-off run's power table by cause, and stops when the table
+and the netlist disagree (``runs/lane_power.rst``).
+
 SLVT share
 ----------
 

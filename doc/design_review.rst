@@ -349,3 +349,72 @@ requirement was eased.
 The results of E1 to E4 come from the sign-off run of ``holm_twe_drain_order``
 and the own checks in ``make signoff`` on commit 7c81847, and from ``make
 eco-bench-release`` (``runs/eco_drain_order.rst``).
+
+Review of the lane power recovery
+---------------------------------
+
+Release 1.2 respins the lane for power inside release 1.1's routed top, with
+the lane's abstract as released (Holm-TWE architecture, lane power recovery).
+The plan's power arithmetic was read against the way sign-off counts a
+hardened block: the top counts each of the eight lanes at the lane run's own
+``power_mw``, so a lane at 6.0 mW leaves the strip at about 153.1 mW, inside
+153.2. The setup floor of 40 ps in the lane leaves about 30 ps in flat timing,
+which reads the lane's paths about 9 ps worse. Three faults of the plan were
+fixed, and no requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 26 25 26 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - result
+   * - P1
+     - high
+     - The top's tree was balanced against the released lane's insertion
+       (101 to 126 ps at FF over 7 levels, about 17 ps a level). A lane tree
+       one level shorter clocks every lane register about 17 ps earlier
+       against the frozen top, so lane-to-top hold (``out_valid``,
+       ``out_data``, ``tb_ready``) loses 17 ps against +9.8 ps in sign-off and
+       +7.9 ps flat. The lane's own sign-off cannot see it, since its port
+       budgets count from its own mean arrival.
+     - The lane's mean clock arrival stays within 5 ps of release 1.0's at SS
+       and FF (goals on ``clock_latency_ns`` and
+       ``clock_arrival_clk_func_FF_ns``), the respun views' input hold and
+       least clock-to-output arcs are compared with release 1.0's within 5
+       ps before the top is signed off (``make power-compare-views``), a
+       shorter tree is allowed only with its insertion restored at the root,
+       and the LEF must equal release 1.0's (``make power-lef-lane``).
+     - Goals of ``twe_lane_power``; the view comparison; ``holm_twe_power``
+       timing and flat timing in both modes.
+     - passed: lane arrival 206.1 and 122.3 ps (goals 201.3 to 211.3 and 117.5 to 127.5), arcs within 3.23 ps, LEF equal; top sign-off hold +9.8 ps, flat hold +6.2 ps at FF in both modes
+   * - P2
+     - medium
+     - The top's layout is release 1.1's ECO DEF and its ``[frozen]`` start
+       is the same DEF, so sign-off stops with "frozen.start is the final
+       layout itself" and the check that cannot run fails every run of
+       ``holm_twe_power``.
+     - The plan named release 1.1's ECO database as the layout, with the
+       ECO's DEF as the start. Sign-off cannot read that database ("incompatible
+       database schema revision 0.139 > 0.129"), so the configuration names
+       a byte-for-byte copy of the DEF, ``frozen`` stays open with a
+       ``tool:`` row in ``signoff/pending``, and ``make power-top-frozen``
+       stands in: the top's DEF, database and netlist are release 1.1's byte
+       for byte, and release 1.1's GDS matches its release checksum.
+     - ``frozen`` (open, ``tool:``), ``macros`` of ``holm_twe_power``;
+       ``power-top-frozen`` and its case with one cell moved.
+     - open at ``frozen`` (``tool:``); ``power-top-frozen`` passed and its case failed as it must; ``macros`` 11 of 11
+   * - P3
+     - low
+     - The plan said the locked ``tb/`` keeps every bound, but the lopsided
+       bounds live in the ECO's testbench patch, which was not locked.
+     - The ECO's two patches are locked beside ``tb/`` and ``rtl/``.
+     - Sign-off's ``lock`` check.
+     - passed: ``lock`` 2 of 2 in both runs
+
+The results of P1 to P3 come from the sign-off runs of ``twe_lane_power``
+and ``holm_twe_power`` and the own checks of release 1.2
+(``runs/release_1_2.rst``).

@@ -7,13 +7,31 @@ of 792.396 um by 128.520 um, with signals routed on M2 to M7 and its power grid
 on M8 and M9 fed from bumps directly over it. Its ports and their protocols are
 specified in Holm-TWE interface, and its structure in Holm-TWE specification.
 
-These notes describe release 1.1. Its top is release 1.0's routed top with the
-functional ECO ``drain_order``, which makes the drain arbiter serve the oldest
-tile first, and its lanes are release 1.0's lanes, with the same GDS, views
-and sign-off. The die, the pins and their order, the power grid and the place
-of every SRAM, lane and kept cell are those of release 1.0. Only the top's
-netlist, its arbiter's cells and wires, one scan chain and the views written
-from them differ (``runs/eco_drain_order.rst``).
+These notes describe release 1.2. Its top is release 1.1's routed top as it
+stands, with the functional ECO ``drain_order`` of release 1.1, and its lanes
+are respun for power (``runs/lane_power.rst``). The die, the pins and their
+order, the power grid, the place of every SRAM, lane and cell of the top, the
+top's netlist and wires, and the lane's abstract (its LEF, byte for byte) are
+those of release 1.1. What changes for the chip team is inside the lane, and
+in the views: see Changes in release 1.2 below.
+
+Changes in release 1.2
+----------------------
+
+* Same abstract: ``twe_lane.lef`` is release 1.0's byte for byte, and so is
+  the top's placement of the lanes. No floorplan or pin change is needed.
+* New lane timing and power views. The lane's inner flops are RVT flops of the
+  same footprint, and its scan links carry delay cells in place of buffer
+  chains, so its Liberty views, SPEF and netlist are new. Its port paths,
+  port buffers and clock tree are release 1.0's: the mean clock arrival at the
+  lane's registers is 206.1 ps at SS and 122.3 ps at FF (release 1.0: 206.3 and 122.5), and every input hold and least
+  clock-to-output arc at SS and FF is within 3.23 ps of release 1.0's.
+* New top views and vectors: the top's Liberty, SPEF and netlist are written
+  again with the respun lane's views, and the power-virus vectors come from
+  release 1.2's netlists.
+* Power: the lane draws 6.467 mW at the power virus (release 1.0: 6.680), and the strip 156.86 mW (release 1.1: 158.57). Both miss their goals of 6.0 and 153.2 mW, and release 1.2 is not signed off at them (``signoff/pending``).
+* The GDS of the lane and of the top are new (lane ``991f76a1...``, top
+  ``19938abf...``); the top's layout outside the lanes is release 1.1's.
 
 Pins and sides
 --------------
@@ -176,17 +194,17 @@ sites. Each bump feeds the two or three M9 straps of its rail under its 16 um
 pad, with 400 feed points in all, which the top's power grid step lists beside
 the layout (``build/holm_twe/bumps.csv``).
 
-At the power virus the block of release 1.1 draws 158.6 mW at TT (0.7 V), so each rail
-carries about 226 mA, or 283 mA at 1.25 times that power, an average of about
+At the power virus the block of release 1.2 draws 156.9 mW at TT (0.7 V), so each rail
+carries about 224 mA, or 280 mA at 1.25 times that power, an average of about
 19 mA a bump. Both figures are estimates, because each SRAM counts 5 mW on top
 of its Liberty power.
 
 The block's IR drop is analysed with ideal sources at these feed points, so the
 drop in the package and the bumps comes on top of it. The lane's share of the
 limit is 0.5% and the top's 1.9%. At the power virus's own power the lane
-drops 0.104% on VDD and 0.108% on VSS, and the top of release 1.1 1.11% and
+drops 0.104% on VDD and 0.108% on VSS, and the top of release 1.2 1.11% and
 1.09%, so the block uses 1.52% and 1.50% of the 3% at 1.25 times that power
-(release 1.0: 1.51% and 1.49%). The maps are in
+(release 1.1 the same, release 1.0: 1.51% and 1.49%). The maps are in
 ``doc/images/holm_twe_ir.png`` and ``doc/images/twe_lane_ir.png``.
 
 Scan
@@ -302,17 +320,19 @@ Power-virus vectors
 The power virus is the testbench run ``test=power_virus`` in the top and lane
 testbenches, the run that draws the most current with AXI never
 back-pressured. Its sample pattern, and the reason why no other pattern draws
-more, are given with the description of the testbench runs. The routed lane
-draws 6.68 mW at TT on it, and the whole block of release 1.1 158.6 mW (release 1.0: 158.4 mW), of which the SRAMs
+more, are given with the description of the testbench runs. The respun lane of
+release 1.2 draws 6.47 mW at TT on it (release 1.0's lane: 6.68 mW), and the
+whole block of release 1.2 156.9 mW (release 1.1: 158.6 mW, release 1.0:
+158.4 mW), of which the SRAMs
 count 5 mW each on top of their own power. Use this run when you analyse the
 chip's grid around the block.
 
-``make vectors`` runs the top testbench on the routed netlists of both
+``make vectors`` (``make power-vectors`` for release 1.2) runs the top testbench on the routed netlists of both
 levels without their fill and tap cells, with the kit's cell models and the
 SRAM model, without delays and from an unknown start state. ``clk`` runs at
 1.0 GHz and ``ring_clk`` at 10.004 ns. The window runs from the last W beat of
 the fourth tile of the stream to that of the thirteenth, nine tiles of 36
-cycles, which is 257 ns to 581 ns of the run on release 1.1 (261 ns to 585
+cycles, which is 257 ns to 581 ns of the run on releases 1.1 and 1.2 (261 ns to 585
 ns on release 1.0: with the ECO's grant order the fourth tile's last W beat
 comes 4 ns earlier). Sign-off takes the power of both
 levels over the same window. The files are in ``build/handoff/vectors/``.

@@ -39,6 +39,8 @@ lane depth 3           7c81847              sign-off          125.7      0      
 top, ECO drain_order   7c81847              sign-off          49.3       0          9.8     0         0      8,157     --
 lane depth 3           7c81847              release           125.7      0          8.0     0         0      4,011     25,141
 top, ECO drain_order   7c81847              release           49.3       0          9.8     0         0      8,157     --
+lane, power respin     75cf792              sign-off (open)   113.7      0          6.2     0         0      3,834     22,955
+top, release 1.2       75cf792              sign-off (open)   49.3       0          9.8     0         0      8,157     --
 =====================  ===================  ================  =========  =========  ======  ========  =====  ========  ======
 
 Hold is not timed before the clock tree is built, and DRC only on a routed
@@ -88,3 +90,9 @@ Records
 * ``eco_drain_order.rst``: release 1.1, the functional ECO on the routed top
   that makes the drain serve the oldest tile first, with its timing before and
   after, the frozen figures and its sign-off.
+* ``lane_power.rst``: the lane's power broken down by cause, every respin run
+  that decided something, and the respin of release 1.2, which misses its
+  power goal inside the lane's contract with the top.
+* ``release_1_2.rst``: release 1.2's build, checksums, sign-off runs (both
+  open at the power goals), before-and-after figures, own checks and
+  hand-off.

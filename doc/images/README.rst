@@ -7,7 +7,9 @@ pictures-routed`` does the same for both routed levels, and ``make ir-maps``
 draws the IR drop maps from the last sign-off runs with
 ``scripts/ir_map.py``. ``make pictures-eco`` draws release 1.1's routed top,
 the ECO's layout, and the map of the cells that the ECO changed with
-``eco/drain_order/eco_map.py``. Each picture names, in the document that shows it, the
+``eco/drain_order/eco_map.py``. ``make power-pictures`` draws release 1.2's
+respun lane, and ``make power-ir-maps`` the IR maps from release 1.2's
+sign-off runs. Each picture names, in the document that shows it, the
 commit whose layout or run it comes from.
 
 =============================  ================================================
@@ -21,11 +23,17 @@ file                           content
                                to 45 um: kept (gray), removed by the ECO at
                                their old places (blue), added (red), the new
                                flop (black)
-``twe_lane_routed.png``        lane after routing and fill
+``twe_lane_routed.png``        lane of releases 1.0 and 1.1 after routing and
+                               fill
+``twe_lane_power_routed.png``  lane of release 1.2, respun for power, after
+                               routing and fill
 ``holm_twe_ir.png``            top's static drop on VDD and VSS at the power
-                               virus load, scale 0 to 3%, of release 1.1:
-                               drawn by ``make handoff`` from the ECO's
-                               sign-off run (commit 7c81847)
-``twe_lane_ir.png``            lane's static drop on VDD and VSS at the power
-                               virus load, scale 0 to 0.2%
+                               virus load, scale 0 to 3%, of release 1.2:
+                               drawn by ``make power-ir-maps`` from the
+                               sign-off run of ``holm_twe_power`` on the build
+                               of commit 75cf792
+``twe_lane_ir.png``            respun lane's static drop on VDD and VSS at the
+                               power virus load, scale 0 to 0.2%, from the
+                               sign-off run of ``twe_lane_power`` on the same
+                               build
 =============================  ================================================

@@ -1,0 +1,166 @@
+Release 1.2: the lane respun for power
+======================================
+
+Release 1.2 is release 1.1's routed top as it stands with the lane respun for
+power (``runs/lane_power.rst``). This record gives the build and sign-off of
+release 1.2 on 2026-12-22, made step by step in one build folder from the
+sources of commit 75cf792 (the layout and flow scripts were committed before
+the layouts were built, and ``make -n`` finds every stage up to date on that
+commit). One ``make signoff`` in a fresh clone has not been run for release
+1.2 yet.
+
+Build
+-----
+
+``make power-build`` rebuilt release 1.0's lane and top and release 1.1's
+ECO, and checked their GDS against the releases' checksums, then built the
+respun lane, its views, the re-streamed top and its views:
+
+=========================  ====================================================================
+layout                     GDS SHA-256
+=========================  ====================================================================
+release 1.0 lane           ``f0b24cb46433468ce6d7d85b89e67a5b44894861da354866d50710c58c29be4e``
+release 1.0 top            ``c544bb0fcfb36bce4c0bbd4bd45b2278f510bd276eefab38408177379e9dd5c7``
+release 1.1 top (ECO)      ``d6586aca9e60abc94fd82369796e534c3c47e0b31805029e4b28ee1d3a266199``
+release 1.2 lane           ``991f76a172a32d4159beb7e5f94fc5f0c19ec834d5b1702d2f3ce74e94542b91``
+release 1.2 top            ``19938abf75a967c95588f45e75c00651c277c618057da832f7cc8c0f84f2b588``
+=========================  ====================================================================
+
+The lane's power stage (``flow/power/eco.tcl``) printed:
+
+.. code-block:: text
+
+   eco: release 1.0 at FF: setup WNS 313.6 ps, hold WNS 7.9 ps
+   power: 2839 cells on port paths held as they stand
+   eco: 462 cells of the clock tree held as they stand
+   power: 5431 inner flops swapped to RVT, 1033 port registers kept LVT
+   power: 3353 hold buffers taken off the scan links
+   eco: hold round 1, FF hold WNS 8.2 ps
+   eco: 4520 nets to route again after 6 s
+   eco: 0 router markers and 0 wiring faults
+   eco: SS setup WNS 103.4 ps, TNS 0.0 ps, hold WNS 26.7 ps, TNS 0.0 ps
+   eco: FF setup WNS 313.7 ps, TNS 0.0 ps, hold WNS 6.2 ps, TNS 0.0 ps
+   eco: cells clock 448, registers 6464, hold_buffers 1639, hold_delay_cells 1167, repair 2692, logic 10545
+
+The lane's contract with the top, checked before the top was signed off:
+
+.. code-block:: text
+
+   power: the respun lane's LEF equals release 1.0's
+   views: SS input hold: 1042 arcs, largest change -3.23 ps at rst_n rise_constraint
+   views: SS least clock-to-output: 1052 arcs, largest change +1.82 ps at out_data[305] cell_rise
+   views: FF input hold: 1042 arcs, largest change -3.13 ps at rst_n fall_constraint
+   views: FF least clock-to-output: 1052 arcs, largest change +0.80 ps at out_data[305] cell_rise
+   views: PASS, every arc within 5.0 ps (largest change 3.23 ps)
+
+Sign-off
+--------
+
+``signoff run signoff/twe_lane_power.toml -j 4 -D layout=build/power/twe_lane
+--record`` (about 11 minutes), then ``signoff run signoff/holm_twe_power.toml
+-j 4 --record`` (3,566 s). Both are OPEN: every check passed but those on
+``signoff/pending``.
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 50 s
+   PASS  equiv        5 of 5 items passed, 130 s
+   PASS  slack        30 of 30 items passed, 242 s
+   PASS  power        3 of 3 items passed, 410 s
+   PASS  clocks       10 of 10 items passed, 548 s
+   PASS  drc          3 of 3 items passed, 632 s
+   OPEN  goals        6 of 7 items passed, 0 s
+           fail power_mw: 6.4665 (at most 6) [open: ...]
+   SIGNOFF OPEN twe_lane_power (not signed off): 27 passed; open: goals; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+.. code-block:: text
+
+   OPEN  frozen       0 of 1 items passed, 20 s
+           error run: frozen.start is the final layout itself [open: tool: ...]
+   PASS  equiv        6 of 6 items passed, 289 s
+   PASS  rtl          7 of 7 items passed, 344 s
+           note: not a full proof: 12 of 30938 compare points rest on 20000 random cycles (u_drain.u_header.block_a[2], ...)
+   PASS  slack        42 of 42 items passed, 415 s
+   PASS  power        4 of 4 items passed, 461 s
+   PASS  macros       11 of 11 items passed, 495 s
+   PASS  ir           2 of 2 items passed, 970 s
+   PASS  mutants      2 of 2 items passed, 3370 s
+   PASS  drc          3 of 3 items passed, 3566 s
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail twe_lane: build/signoff/twe_lane_power/report.json says OPEN [open: ...]
+   OPEN  goals        5 of 6 items passed, 0 s
+           fail power_mw: 156.86 (at most 153.2) [open: ...]
+   SIGNOFF OPEN holm_twe_power (not signed off): 27 passed; open: frozen, levels, goals; not applicable: antenna, rebuilt, faults, record
+
+The top's ``frozen`` cannot run on release 1.2: the plan named release 1.1's
+database as the layout, which sign-off cannot read ("incompatible database
+schema revision 0.139 > 0.129"), and the DEF that stands for it is a byte-for-byte
+copy of the start, which sign-off refuses. ``make power-top-frozen`` stands in
+(below). ``levels`` is open because the lane's run is open.
+
+Before and after
+----------------
+
+Release 1.0's and 1.1's figures are those of their sign-off runs
+(``runs/release.rst``, ``runs/eco_drain_order.rst``, and the run of release
+1.0's lane in ``runs/lane_power.rst``); release 1.2's come from the runs above
+and the own checks below.
+
+======================================  ==========================  ==========================
+figure                                  release 1.1 (lane of 1.0)   release 1.2
+======================================  ==========================  ==========================
+lane power at the power virus, TT       6.680 mW                    6.467 mW (goal 6.0)
+  clock network                         1.112 mW                    1.104 mW
+  registers                             3.465 mW                    3.351 mW
+  leakage                               0.023 mW                    0.009 mW
+strip power at the power virus, TT      158.57 mW                   156.86 mW (goal 153.2)
+hold cells, scan links                  3,609                       1,423 (1,167 delay cells)
+hold cells, tile-buffer inputs          1,228                       1,228 (as released)
+hold cells, other paths                 155                         155
+lane cells, routed (no fill or taps)    25,141                      22,955
+lane setup, SS (sign-off)               +125.7 ps                   +113.7 ps (goal 40)
+lane hold, FF (sign-off)                +8.0 ps                     +6.2 ps
+top setup, SS (sign-off)                +49.3 ps                    +49.3 ps
+top hold, FF (sign-off)                 +9.8 ps                     +9.8 ps
+flat setup SS / hold FF (own check)     +31.9 / +7.9 ps             +31.9 / +6.2 ps
+lane mean clock arrival, SS / FF        206.3 / 122.5 ps            206.1 / 122.3 ps
+IR drop, lane VDD / VSS                 0.104 / 0.108%              0.104 / 0.108%
+IR drop, top VDD / VSS                  1.113 / 1.093%              1.112 / 1.092%
+IR total at 1.25x, VDD / VSS            1.52 / 1.50%                1.52 / 1.50%
+SLVT share, lane / whole design         0.16 / 2.01%                0.17 / 2.15%
+======================================  ==========================  ==========================
+
+Own checks
+----------
+
+``make own-checks-power`` on the same build: ``power-top-frozen`` passed
+(the top's DEF, database and netlist are release 1.1's byte for byte), its case
+with one cell moved failed as it must, ``power-compare-views`` passed as above,
+and ``own-checks`` passed 9 of 9: SLVT (0.17% lane, 2.15% whole design), IR
+total (1.5201% VDD, 1.5002% VSS at 1.25 times), scan shift through the 5
+chains of the respun lane and all 48 chains of the top with it (none wrong),
+four-state after reset, latency (6), lane read (16, and up to 20 after a held
+tile), flat timing in both modes at SS and FF (func: +31.9 ps setup at SS,
++6.2 ps hold at FF; shift: +112.2 ps and +6.2 ps) and every bad case. ``make
+check-floorplan`` passed on the placement, which is release 1.0's.
+
+Hand-off
+--------
+
+``make handoff`` on the same build delivered 28 files into
+``build/handoff/`` (the respun lane's GDS and views, the top's views written
+with the respun lane's, the IR maps of both runs, and the power-virus vectors
+written on release 1.2's netlists over 257 to 581 ns), and its manifest names
+what is not signed off:
+
+.. code-block:: text
+
+   not signed off: twe_lane_power goals:power_mw
+   not signed off: holm_twe_power frozen:run
+   not signed off: holm_twe_power levels:twe_lane
+   not signed off: holm_twe_power goals:power_mw
+
+Release run
+-----------
+
+@RELEASE_RUN@
