@@ -41,6 +41,8 @@ lane depth 3           7c81847              release           125.7      0      
 top, ECO drain_order   7c81847              release           49.3       0          9.8     0         0      8,157     --
 lane, power respin     75cf792              sign-off (open)   113.7      0          6.2     0         0      3,834     22,955
 top, release 1.2       75cf792              sign-off (open)   49.3       0          9.8     0         0      8,157     --
+lane, power respin     75cf792              release (fail)    113.7      0          6.2     0         0      3,834     22,955
+top, release 1.2       75cf792              release (fail)    49.3       0          9.8     0         0      8,157     --
 =====================  ===================  ================  =========  =========  ======  ========  =====  ========  ======
 
 Hold is not timed before the clock tree is built, and DRC only on a routed

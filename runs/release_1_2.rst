@@ -163,4 +163,22 @@ what is not signed off:
 Release run
 -----------
 
-@RELEASE_RUN@
+``make release`` on the same build ran ``twe_lane_power`` with the release
+bars (about 13 minutes), which allow nothing open. It failed at ``goals``
+alone (the power goal) and passed 28 checks, ``record`` included. ``make``
+then stopped before the top, so ``signoff run signoff/holm_twe_power.toml -j 4
+--release`` was run by hand on the same build (3,325 s): it failed at
+``frozen``, ``levels`` and ``goals``, the rows of ``signoff/pending``, and
+passed 28 checks, ``record`` included.
+
+.. code-block:: text
+
+   FAIL  goals        6 of 7 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL twe_lane_power (not signed off): 28 passed; failed: goals; not applicable: macros, antenna, rebuilt, levels, faults
+
+   PASS  drc          3 of 3 items passed, 3325 s
+   FAIL  levels       0 of 1 items passed, 0 s
+   FAIL  goals        5 of 6 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF FAIL holm_twe_power (not signed off): 28 passed; failed: frozen, levels, goals; not applicable: antenna, rebuilt, faults
