@@ -56,9 +56,14 @@ signoff: power-build
 	signoff run $(POWER_CONFIG) -j $(THREADS) -D build=$(BUILD) -D layout=$(POWER_LANE) --record
 	signoff run $(POWER_TOP_CONFIG) -j $(THREADS) -D build=$(BUILD) --record
 	$(MAKE) --no-print-directory own-checks-power
+# The release bars allow nothing open, so a level that fails them does not stop the other's run: both run, and
+# the target fails at the end if either did.
 release:
-	signoff run $(POWER_CONFIG) -j $(THREADS) -D build=$(BUILD) -D layout=$(POWER_LANE) --release --out $(BUILD)/signoff/twe_lane_power.release
-	signoff run $(POWER_TOP_CONFIG) -j $(THREADS) -D build=$(BUILD) --release --out $(BUILD)/signoff/holm_twe_power.release
+	@status=0; \
+	signoff run $(POWER_CONFIG) -j $(THREADS) -D build=$(BUILD) -D layout=$(POWER_LANE) --release --out $(BUILD)/signoff/twe_lane_power.release || status=1; \
+	signoff run $(POWER_TOP_CONFIG) -j $(THREADS) -D build=$(BUILD) --release --out $(BUILD)/signoff/holm_twe_power.release || status=1; \
+	if [ $$status -ne 0 ]; then echo "release: a level failed its release run"; fi; \
+	exit $$status
 
 # Release 1.1's sign-off: the lane of release 1.0 and the ECO's top
 .PHONY: signoff-1.1 release-1.1
