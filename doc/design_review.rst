@@ -416,5 +416,6 @@ fixed, and no requirement was eased.
      - passed: ``lock`` 2 of 2 in both runs
 
 The results of P1 to P3 come from the sign-off runs of ``twe_lane_power``
-and ``holm_twe_power`` and the own checks of release 1.2
-(``runs/release_1_2.rst``).
+and ``holm_twe_power`` and the own checks of release 1.2, made step by step on
+the build of commit 75cf792 and again in one ``make signoff`` in a fresh clone
+of commit 4cc0c2e, with the same results (``runs/release_1_2.rst``).

@@ -43,11 +43,16 @@ lane, power respin     75cf792              sign-off (open)   113.7      0      
 top, release 1.2       75cf792              sign-off (open)   49.3       0          9.8     0         0      8,157     --
 lane, power respin     75cf792              release (fail)    113.7      0          6.2     0         0      3,834     22,955
 top, release 1.2       75cf792              release (fail)    49.3       0          9.8     0         0      8,157     --
+lane, power respin     4cc0c2e, fresh       sign-off (open)   113.7      0          6.2     0         0      3,834     22,955
+top, release 1.2       4cc0c2e, fresh       sign-off (open)   49.3       0          9.8     0         0      8,157     --
+lane, power respin     b92b51c, fresh       release (fail)    113.7      0          6.2     0         0      3,834     22,955
+top, release 1.2       b92b51c, fresh       release (fail)    49.3       0          9.8     0         0      8,157     --
 =====================  ===================  ================  =========  =========  ======  ========  =====  ========  ======
 
 Hold is not timed before the clock tree is built, and DRC only on a routed
 layout, so those columns are empty for the earlier stages. Release rows come
-from the whole sign-off runs with the release bars (``make release``). Sign-off
+from the whole sign-off runs with the release bars (``make release``). A row
+marked fresh comes from a fresh clone with an empty ``build/``. Sign-off
 and release rows give sign-off's figures, with hold at FF and the cell area without fill, taps,
 lanes and SRAMs, and the lane's cells without fill and taps. The placed cell counts leave out
 the tap cells (1,082 in the depth 2 lane and 5,295 in the top on the first
@@ -97,4 +102,5 @@ Records
   power goal inside the lane's contract with the top.
 * ``release_1_2.rst``: release 1.2's build, checksums, sign-off runs (both
   open at the power goals), before-and-after figures, own checks and
-  hand-off.
+  hand-off, first step by step and then in one ``make signoff`` from a fresh
+  clone, with ``make release`` and ``make handoff`` on its build.

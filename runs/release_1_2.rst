@@ -3,11 +3,15 @@ Release 1.2: the lane respun for power
 
 Release 1.2 is release 1.1's routed top as it stands with the lane respun for
 power (``runs/lane_power.rst``). This record gives the build and sign-off of
-release 1.2 on 2026-12-22, made step by step in one build folder from the
-sources of commit 75cf792 (the layout and flow scripts were committed before
-the layouts were built, and ``make -n`` finds every stage up to date on that
-commit). One ``make signoff`` in a fresh clone has not been run for release
-1.2 yet.
+release 1.2, first made step by step in one build folder from the sources of
+commit 75cf792 (the layout and flow scripts were committed before the layouts
+were built, and ``make -n`` finds every stage up to date on that commit), and
+then repeated by one ``make signoff`` in a fresh clone of commit 4cc0c2e with
+an empty ``build/``, followed by ``make release`` and ``make handoff`` on that
+build (section Fresh clone, at the end). Commit 4cc0c2e adds to 75cf792 only
+documents, records and two ``make`` targets that draw the documents' pictures,
+and the fresh clone gave the same checksums and sign-off figures as the
+step-by-step build.
 
 Build
 -----
@@ -52,6 +56,16 @@ The lane's contract with the top, checked before the top was signed off:
    views: FF input hold: 1042 arcs, largest change -3.13 ps at rst_n fall_constraint
    views: FF least clock-to-output: 1052 arcs, largest change +0.80 ps at out_data[305] cell_rise
    views: PASS, every arc within 5.0 ps (largest change 3.23 ps)
+
+Each timing view of the respun lane is written in a session of its own, with
+one corner's libraries loaded, from the SDC without port drivers
+(``flow/lane_views.tcl``), so that the fast view gets the fast corner's delays
+and no driver is counted into its arcs. Read from the views of the build of
+75cf792, the clock-to-output of ``out_valid`` (rise, first index) is 299.8 ps
+in the SS view, 215.2 ps in the TT view and 166.6 ps in the FF view. The
+top's views are written the same way (``flow/top_views.tcl``, each with the
+lane's view of its corner); its ``axi_awvalid`` reads 573.7, 420.4 and 333.0
+ps.
 
 Sign-off
 --------
@@ -182,3 +196,78 @@ passed 28 checks, ``record`` included.
    FAIL  goals        5 of 6 items passed, 0 s
    PASS  record       23 of 23 items passed, 0 s
    SIGNOFF FAIL holm_twe_power (not signed off): 28 passed; failed: frozen, levels, goals; not applicable: antenna, rebuilt, faults
+
+Fresh clone
+-----------
+
+Commit 4cc0c2e was cloned into a new folder on 2026-12-22, with ``build/``
+linked to an empty folder, and ``make signoff`` ran once from 23:13:59 to
+00:35:36 UTC (into 2026-12-23), on four threads. Sign-off's ``lock`` check
+passed in both runs:
+
+============================================  ======  =============================================
+step                                          time    result
+============================================  ======  =============================================
+releases 1.0 and 1.1, the respun lane, the    14 min  every GDS checksum as in Build above; the
+re-streamed top and the views of both                 respun lane's LEF equals release 1.0's; views
+                                                      PASS, largest change 3.23 ps
+sign-off of ``twe_lane_power``, ``--record``  12 min  SIGNOFF OPEN, 27 passed, open: ``goals``
+sign-off of ``holm_twe_power``, ``--record``  53 min  SIGNOFF OPEN, 27 passed, open: ``frozen``,
+                                                      ``levels``, ``goals``
+own checks                                    2 min   ``power-top-frozen`` and its case, views,
+                                                      and 9 passed, 0 failed
+============================================  ======  =============================================
+
+.. code-block:: text
+
+   f0b24cb46433468ce6d7d85b89e67a5b44894861da354866d50710c58c29be4e  build/twe_lane/final.gds
+   c544bb0fcfb36bce4c0bbd4bd45b2278f510bd276eefab38408177379e9dd5c7  build/holm_twe/final.gds
+   d6586aca9e60abc94fd82369796e534c3c47e0b31805029e4b28ee1d3a266199  build/eco/drain_order/holm_twe/final.gds
+   991f76a172a32d4159beb7e5f94fc5f0c19ec834d5b1702d2f3ce74e94542b91  build/power/twe_lane/final.gds
+   19938abf75a967c95588f45e75c00651c277c618057da832f7cc8c0f84f2b588  build/power/holm_twe/final.gds
+   SIGNOFF OPEN twe_lane_power (not signed off): 27 passed; open: goals; not applicable: macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN holm_twe_power (not signed off): 27 passed; open: frozen, levels, goals; not applicable: antenna, rebuilt, faults, record
+   frozen: PASS, release 1.2's top is release 1.1's routed top
+   flat: PASS, func mode at SS setup +31.9 ps, hold +26.7 ps, skew clk 46.2 ps, ring_clk 0.9 ps
+   flat: PASS, func mode at FF setup +228.5 ps, hold +6.2 ps, skew clk 34.5 ps, ring_clk 0.7 ps
+   flat: PASS, shift mode at SS setup +112.2 ps, hold +26.7 ps, skew clk 46.2 ps, ring_clk 0.9 ps
+   flat: PASS, shift mode at FF setup +588.8 ps, hold +6.2 ps, skew clk 34.5 ps, ring_clk 0.7 ps
+   9 passed, 0 failed
+
+Both runs wrote the same figures as those in ``runs/signoff.csv`` (the clone's
+tree stayed clean after ``--record``): lane 6.4665 mW, setup +113.7 ps, hold
++6.2 ps at FF, mean clock arrival 206.1 and 122.3 ps; top 156.86 mW, setup
++49.3 ps, hold +9.8 ps, IR 1.112 and 1.092%.
+
+The clone was then brought to commit b92b51c, which changes only the wording
+of the ``frozen`` row in ``signoff/pending`` and makes ``make release`` run
+both levels before it fails (so no stage is built again), and ``make
+release`` ran from 00:37:48 to 01:43:33 UTC: the lane's run (12 minutes)
+failed at ``goals`` alone, and the top's (54 minutes) at ``frozen``,
+``levels`` and ``goals`` alone, the rows of ``signoff/pending``; ``record``
+passed in both.
+
+.. code-block:: text
+
+   FAIL  goals        6 of 7 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL twe_lane_power (not signed off): 28 passed; failed: goals; not applicable: macros, antenna, rebuilt, levels, faults
+   ERROR frozen       0 of 1 items passed, 24 s
+           error run: frozen.start is the final layout itself [open: tool: ...]
+   FAIL  levels       0 of 1 items passed, 0 s
+   FAIL  goals        5 of 6 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF FAIL holm_twe_power (not signed off): 28 passed; failed: frozen, levels, goals; not applicable: antenna, rebuilt, faults
+   release: a level failed its release run
+
+``make handoff`` on the same build then passed with 28 files in
+``build/handoff/``, and its manifest names the commit and the open items:
+
+.. code-block:: text
+
+   commit b92b51c35b3c5c11f193267c8df1defa54820d83
+   not signed off: twe_lane_power goals:power_mw
+   not signed off: holm_twe_power frozen:run
+   not signed off: holm_twe_power levels:twe_lane
+   not signed off: holm_twe_power goals:power_mw
+   handoff: PASS, 28 files in build/handoff/MANIFEST.txt, commit b92b51c35b3c5c11f193267c8df1defa54820d83
