@@ -64,6 +64,19 @@ buffers, the ``tb_data`` port buffers draw 0.14 mW, the ``out_data`` port
 buffers 0.11 mW and the buffer trees of a few wide, busy selects (``u_packer.fill``
 drives 92 of them) 0.40 mW.
 
+The registers' share is not open to clock gating in the layout: the RTL's
+14 clock gates already clock 6,419 of the 6,464 flops (counted once, by
+tracing each gate's output through the tree's buffers and inverters in
+release 1.0's routed netlist, ``build/twe_lane/final.v``). Sign-off's power
+follows the gates: in the power-virus SAIF that ``make handoff`` writes, the
+gated clock of each of the three FIFO entries toggles 24 times in the window's
+324 cycles (12 pulses, against 647 toggles of ``clk``) and that of each
+pipeline stage (input, select, pair merge, equality) 287 times (about 143
+pulses), and sign-off's instance table of release 1.2's lane gives the FIFO
+entries' 1,536 flops 0.09 uW each and the 2,071 stage flops about 1.0 uW each.
+So the registers' power is that of the work the virus gives them (all four
+were read from the fresh-clone build of commit 4cc0c2e).
+
 Sign-off's clock figures of release 1.0's lane, which the respin's goals keep
 within 5 ps: mean arrival at the registers 206.3 ps at SS (``clock_latency_ns``
 0.20628) and 122.5 ps at FF (``clock_arrival_clk_func_FF_ns`` 0.12247).
