@@ -406,7 +406,7 @@ fixed, and no requirement was eased.
        for byte, and release 1.1's GDS matches its release checksum.
      - ``frozen`` (open, ``tool:``), ``macros`` of ``holm_twe_power``;
        ``power-top-frozen`` and its case with one cell moved.
-     - open at ``frozen`` (``tool:``); ``power-top-frozen`` passed and its case failed as it must; ``macros`` 11 of 11
+     - open at ``frozen`` (``tool:``); ``power-top-frozen`` passed and its case failed as it must; ``macros`` 11 of 11. With the start moved to release 1.0's routed top and release 1.1's exceptions, ``frozen`` passed alone, 6 of 6 (build of 3e0b8ba), and the ``tool:`` row is gone
    * - P3
      - low
      - The plan said the locked ``tb/`` keeps every bound, but the lopsided

@@ -112,6 +112,28 @@ schema revision 0.139 > 0.129"), and the DEF that stands for it is a byte-for-by
 copy of the start, which sign-off refuses. ``make power-top-frozen`` stands in
 (below). ``levels`` is open because the lane's run is open.
 
+Frozen against release 1.0
+--------------------------
+
+``signoff/holm_twe_power.toml`` now takes the ``[frozen]`` table of release
+1.1's configuration: its start is release 1.0's routed top, it keeps the
+ports, the placement of every cell that the ECO kept, the pins, their order
+and the outline, and it excepts the 656 cells that the ECO removed (copied by
+``eco/drain_order/frozen_except.py`` from the ECO stage's list). Release 1.2's
+top, which ``power-top-frozen`` shows to be release 1.1's byte for byte, then
+differs from release 1.0 only in the ECO's cells. ``frozen`` alone, on the
+build of commit 3e0b8ba (``signoff run signoff/holm_twe_power.toml --only
+frozen --out build/signoff/frozen13``), 2026-12-23:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 146 s
+           note: placement: frozen.except allows 656 changes
+           note: nothing fails under the pending row holm_twe_power:frozen:* in signoff 1.6d: remove the row if its fault is mended
+
+The ``tool:`` row is out of ``signoff/pending``. The runs above, with the
+old table, are kept as they ran.
+
 Before and after
 ----------------
 
