@@ -209,8 +209,10 @@ FLAT := $(CHECKS)/flat
 FLAT_CASES := $(CHECKS)/cases/flat
 
 # One flat session: mode, corner, constraints, report folder, lane build, other settings
+# FLAT_ENV gives the grade to the constraints.
+FLAT_ENV ?=
 flat_command = env SIGNOFF_MODE=$(1) CORNER=$(2) SDC=$(3) REPORT_DIR=$(4) TOP_BUILD=$(FLAT_TOP_BUILD) LANE_BUILD=$(5) \
-  PLATFORM_DIR=$(PLATFORM_DIR) $(6) $(LAYPNR) -exit -threads $(THREADS) scripts/flat_timing.tcl
+  PLATFORM_DIR=$(PLATFORM_DIR) $(FLAT_ENV) $(6) $(LAYPNR) -exit -threads $(THREADS) scripts/flat_timing.tcl
 
 .PHONY: check-flat check-flat-cases
 check-flat:

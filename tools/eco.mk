@@ -99,13 +99,7 @@ eco-final: $(ECO_LAYOUT)/finish.done.$(eco-final_KEY)
 eco-views_KEY := $(call hash_text,$(LAYOUT_SETTINGS) $(eco-final_KEY))$(call hash_files,$(FLOW_FILES) $(TOP_SDC))
 $(ECO_LAYOUT)/views.done.$(eco-views_KEY): | eco-final
 	@rm -f $(ECO_LAYOUT)/views.done.*
-	@for corner in slow typical fast shift; do \
-	   echo "layout: $$corner views of the ECO's holm_twe"; \
-	   if [ $$corner = shift ]; then setting="CORNER=slow SIGNOFF_MODE=shift"; else setting="CORNER=$$corner"; fi; \
-	   env $$setting $(ECO_ENV) $(LAYPNR) -exit -threads $(THREADS) flow/top_views.tcl > $(ECO_LAYOUT)/views_$$corner.log 2>&1 \
-	   || { tail -20 $(ECO_LAYOUT)/views_$$corner.log; echo "views of the ECO's holm_twe failed"; exit 1; }; \
-	   grep -E '^views[:]' $(ECO_LAYOUT)/views_$$corner.log; \
-	 done
+	$(call views_recipe,$(ECO_LAYOUT),top_views,$(ECO_ENV),the ECO's holm_twe)
 	@touch $@
 .PHONY: eco-views
 eco-views: $(ECO_LAYOUT)/views.done.$(eco-views_KEY)

@@ -14,8 +14,10 @@ TOP_BENCH_LIST ?= tb/holm_twe_tb.f
 # Power-virus run on the routed netlists
 # The bench prints its window only when it ends, so a whole run finds the window, and each activity run is
 # started again and stopped at the window's end by the vectors_window module, since activity has a start option only.
+# The bench runs at the clock period of the delivered grade.
+VECTOR_PERIOD_NS ?= 1
 VECTOR_SIM = $(POPPY) sim $(GATE_MODELS) $(TOP_SCAN_FILES) $(TOP_GATES)/netlist.v -nospecify -f $(TOP_BENCH_LIST) $(VECTORS)/window.sv \
-  --top holm_twe_tb --top vectors_window $(SIM_OPTIONS) +test=power_virus +period_ns=1
+  --top holm_twe_tb --top vectors_window $(SIM_OPTIONS) +test=power_virus +period_ns=$(VECTOR_PERIOD_NS)
 VECTOR_OUTPUTS := holm_twe_ports.vcd holm_twe.saif twe_lane.saif window.txt
 
 define vectors_window_module

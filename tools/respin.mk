@@ -39,14 +39,7 @@ $(POWER_LANE)/finish.done.$(power-final-lane_KEY): $(POWER_LANE)/eco.done.$(powe
 
 # Views of the respun lane, one session a corner and one for the shift constraints, as release 1.0's
 $(POWER_LANE)/views.done.$(power-views-lane_KEY): $(POWER_LANE)/finish.done.$(power-final-lane_KEY)
-	@for corner in slow typical fast shift; do \
-	   echo "layout: $$corner views of the respun twe_lane"; \
-	   if [ $$corner = shift ]; then setting="CORNER=slow SIGNOFF_MODE=shift"; else setting="CORNER=$$corner"; fi; \
-	   env $$setting $(POWER_LANE_ENV) NETLIST=$(LANE_SYNTH)/synth.v $(LAYPNR) -exit -threads $(THREADS) flow/lane_views.tcl \
-	     > $(POWER_LANE)/views_$$corner.log 2>&1 \
-	   || { tail -20 $(POWER_LANE)/views_$$corner.log; echo "views of the respun twe_lane failed"; exit 1; }; \
-	   grep -E '^views[:]' $(POWER_LANE)/views_$$corner.log; \
-	 done
+	$(call views_recipe,$(POWER_LANE),lane_views,$(POWER_LANE_ENV) NETLIST=$(LANE_SYNTH)/synth.v,the respun twe_lane)
 	@touch $@
 
 .PHONY: power-eco-lane power-final-lane power-views-lane
@@ -108,13 +101,7 @@ power-top: $(POWER_TOP)/finish.done.$(power-top_KEY)
 # Views of release 1.2's top, with the respun lane's views, one session a corner and one for shift
 power-top-views_KEY := $(call hash_text,$(power-top_KEY))$(call hash_files,flow/top_views.tcl $(TOP_SDC))
 $(POWER_TOP)/views.done.$(power-top-views_KEY): $(POWER_TOP)/finish.done.$(power-top_KEY)
-	@for corner in slow typical fast shift; do \
-	   echo "layout: $$corner views of release 1.2's holm_twe"; \
-	   if [ $$corner = shift ]; then setting="CORNER=slow SIGNOFF_MODE=shift"; else setting="CORNER=$$corner"; fi; \
-	   env $$setting $(POWER_TOP_ENV) $(LAYPNR) -exit -threads $(THREADS) flow/top_views.tcl > $(POWER_TOP)/views_$$corner.log 2>&1 \
-	   || { tail -20 $(POWER_TOP)/views_$$corner.log; echo "views of release 1.2's holm_twe failed"; exit 1; }; \
-	   grep -E '^views[:]' $(POWER_TOP)/views_$$corner.log; \
-	 done
+	$(call views_recipe,$(POWER_TOP),top_views,$(POWER_TOP_ENV),release 1.2's holm_twe)
 	@touch $@
 .PHONY: power-top-views
 power-top-views: $(POWER_TOP)/views.done.$(power-top-views_KEY)
@@ -156,6 +143,16 @@ release-1.1-gds: release-gds eco-final
 power-build: release-1.1-gds eco-views eco-source power-lef-lane power-compare-views power-top power-top-views
 	@sha256sum $(POWER_LANE)/final.gds $(POWER_TOP)/final.gds
 
+# Release 1.2's layouts, by SHA-256 of their GDS
+RELEASE_POWER_LANE_GDS := 991f76a172a32d4159beb7e5f94fc5f0c19ec834d5b1702d2f3ce74e94542b91
+RELEASE_POWER_TOP_GDS := 19938abf75a967c95588f45e75c00651c277c618057da832f7cc8c0f84f2b588
+.PHONY: release-1.2-gds
+release-1.2-gds: power-build
+	@echo "$(RELEASE_POWER_LANE_GDS)  $(POWER_LANE)/final.gds" > $(BUILD)/release-1.2.sha256
+	@echo "$(RELEASE_POWER_TOP_GDS)  $(POWER_TOP)/final.gds" >> $(BUILD)/release-1.2.sha256
+	@sha256sum $(POWER_LANE)/final.gds $(POWER_TOP)/final.gds >> $(BUILD)/release-rebuild.sha256
+	@sha256sum -c $(BUILD)/release-1.2.sha256 || { echo "power: the rebuilt layouts differ from release 1.2"; exit 1; }
+
 # Own checks on release 1.2's layout: the respun lane in release 1.1's top
 POWER_CHECK_SETTINGS = LANE_LAYOUT=$(POWER_LANE) LANE_SIGNOFF=$(BUILD)/signoff/twe_lane_power TOP_LAYOUT=$(POWER_TOP) \
   TOP_SIGNOFF=$(BUILD)/signoff/holm_twe_power TOP_SCAN_LOG=$(ECO_LAYOUT)/eco.log \
@@ -163,14 +160,14 @@ POWER_CHECK_SETTINGS = LANE_LAYOUT=$(POWER_LANE) LANE_SIGNOFF=$(BUILD)/signoff/t
   CHECKS=$(BUILD)/power/checks TOP_TARGETS="power-top power-top-views" TOP_BENCH_LIST=$(ECO_SRC)/tb/holm_twe_tb.f \
   VECTORS=$(BUILD)/power/vectors LANE_TARGETS="power-final-lane power-views-lane" \
   HANDOFF_PENDING=signoff/pending
-.PHONY: own-checks-power handoff
+.PHONY: own-checks-power handoff-1.2
 own-checks-power: power-build
 	$(MAKE) --no-print-directory power-top-frozen power-top-frozen-case power-compare-views
 	$(MAKE) --no-print-directory own-checks $(POWER_CHECK_SETTINGS)
 
 # Hand-off of release 1.2: the respun lane's views, the top's views with the respun lanes, the vectors on
 # release 1.2's netlists and the IR maps of its sign-off runs, delivered open at the rows of signoff/pending
-handoff: power-build
+handoff-1.2: power-build
 	$(MAKE) --no-print-directory handoff-views $(POWER_CHECK_SETTINGS)
 
 # Stand-in for sign-off's frozen check of release 1.2's top (signoff/pending): the top's DEF, database and

@@ -40,11 +40,11 @@ LANE_SOURCES = $(call list_sources,$(LANE_LIST))
 TOP_SOURCES = $(call list_sources,$(TOP_LIST))
 
 # Synthesis of one level into $(1)
-# Arguments: folder, top, file lists, constraints, parameters, black boxes, reset inputs
+# Arguments: folder, top, file lists, constraints, parameters, black boxes, reset inputs, environment
 define synth_recipe
 	@echo "synthesis: $(2) into $(1)"
 	@rm -rf $(1) && mkdir -p $(1)
-	@SYNTH_TOP='$(2)' SYNTH_OUT='$(1)' SYNTH_LISTS='$(3)' SYNTH_SDC='$(4)' SYNTH_PARAMS='$(5)' \
+	@$(8) SYNTH_TOP='$(2)' SYNTH_OUT='$(1)' SYNTH_LISTS='$(3)' SYNTH_SDC='$(4)' SYNTH_PARAMS='$(5)' \
 	 SYNTH_BLACKBOXES='$(6)' SYNTH_RESETS='$(7)' SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
 	 SYNTH_THREADS=$(THREADS) $(GATESYN) tools/synth.tcl > $(1)/synth.log 2>&1 \
 	 || { tail -20 $(1)/synth.log; echo "synthesis of $(2) failed, see $(1)/synth.log"; exit 1; }
@@ -53,11 +53,12 @@ endef
 
 SYNTH_SETTINGS = $(GATESYN_VERSION) $(SYNTH_LIBS) $(SYNTH_DONT_USE) $(THREADS)
 
-# Synthesis stage: target, folder, top, file lists, constraints, parameters, black boxes, reset inputs, sources
+# Synthesis stage: target, folder, top, file lists, constraints, parameters, black boxes, reset inputs, sources,
+# environment (the grade), which counts into the key only where it is given
 define synth_stage
-$(1)_KEY := $$(call hash_text,$$(SYNTH_SETTINGS) $(6) $(7) $(8))$$(call hash_files,tools/synth.tcl $(5) $(4) $(9))
+$(1)_KEY := $$(call hash_text,$$(SYNTH_SETTINGS) $(6) $(7) $(8)$(if $(10), $(10)))$$(call hash_files,tools/synth.tcl $(5) $(4) $(9))
 $(2)/done.$$($(1)_KEY):
-	$$(call synth_recipe,$(2),$(3),$(4),$(5),$(6),$(7),$(8))
+	$$(call synth_recipe,$(2),$(3),$(4),$(5),$(6),$(7),$(8),$(10))
 	@touch $$@
 .PHONY: $(1)
 $(1): $(2)/done.$$($(1)_KEY)
@@ -110,18 +111,23 @@ $(eval $(call layout_stage,cts-lane,twe_lane,cts,place-lane,$(LANE_ENV),$(LANE_S
 $(eval $(call layout_stage,route-lane,twe_lane,route,cts-lane,$(LANE_ENV),$(LANE_SDC)))
 $(eval $(call layout_stage,final-lane,twe_lane,finish,route-lane,$(LANE_ENV),$(LANE_SDC)))
 
+# Views of a routed level, one session a corner and one for the shift constraints: folder, script, environment, name
+define views_recipe
+	@for corner in slow typical fast shift; do \
+	   echo "layout: $$corner views of $(4)"; \
+	   if [ $$corner = shift ]; then setting="CORNER=slow SIGNOFF_MODE=shift"; else setting="CORNER=$$corner"; fi; \
+	   env $$setting $(3) $(LAYPNR) -exit -threads $(THREADS) flow/$(2).tcl > $(1)/views_$$corner.log 2>&1 \
+	   || { tail -20 $(1)/views_$$corner.log; echo "views of $(4) failed"; exit 1; }; \
+	   grep -E '^views[:]' $(1)/views_$$corner.log; \
+	 done
+endef
+
 # Views of the routed lane, one session a corner and one for the shift constraints
 # They go to a folder of their own beside the placed lane's abstract, and the top is built with them.
 views-lane_KEY := $(call hash_text,$(LAYOUT_SETTINGS) $(final-lane_KEY))$(call hash_files,$(FLOW_FILES) $(LANE_SDC))
 $(BUILD)/twe_lane/views.done.$(views-lane_KEY): | final-lane
 	@rm -f $(BUILD)/twe_lane/views.done.*
-	@for corner in slow typical fast shift; do \
-	   echo "layout: $$corner views of the routed twe_lane"; \
-	   if [ $$corner = shift ]; then setting="CORNER=slow SIGNOFF_MODE=shift"; else setting="CORNER=$$corner"; fi; \
-	   env $$setting $(LANE_ENV) $(LAYPNR) -exit -threads $(THREADS) flow/lane_views.tcl > $(BUILD)/twe_lane/views_$$corner.log 2>&1 \
-	   || { tail -20 $(BUILD)/twe_lane/views_$$corner.log; echo "views of twe_lane failed"; exit 1; }; \
-	   grep -E '^views[:]' $(BUILD)/twe_lane/views_$$corner.log; \
-	 done
+	$(call views_recipe,$(BUILD)/twe_lane,lane_views,$(LANE_ENV),the routed twe_lane)
 	@touch $@
 .PHONY: views-lane
 views-lane: $(BUILD)/twe_lane/views.done.$(views-lane_KEY)
@@ -163,13 +169,7 @@ $(eval $(call layout_stage,final-top,holm_twe,finish,eco-top final-lane,$(TOP_EN
 views-top_KEY := $(call hash_text,$(LAYOUT_SETTINGS) $(final-top_KEY))$(call hash_files,$(FLOW_FILES) $(TOP_SDC))
 $(BUILD)/holm_twe/views.done.$(views-top_KEY): | final-top
 	@rm -f $(BUILD)/holm_twe/views.done.*
-	@for corner in slow typical fast shift; do \
-	   echo "layout: $$corner views of the routed holm_twe"; \
-	   if [ $$corner = shift ]; then setting="CORNER=slow SIGNOFF_MODE=shift"; else setting="CORNER=$$corner"; fi; \
-	   env $$setting $(TOP_ENV) $(LAYPNR) -exit -threads $(THREADS) flow/top_views.tcl > $(BUILD)/holm_twe/views_$$corner.log 2>&1 \
-	   || { tail -20 $(BUILD)/holm_twe/views_$$corner.log; echo "views of holm_twe failed"; exit 1; }; \
-	   grep -E '^views[:]' $(BUILD)/holm_twe/views_$$corner.log; \
-	 done
+	$(call views_recipe,$(BUILD)/holm_twe,top_views,$(TOP_ENV),the routed holm_twe)
 	@touch $@
 .PHONY: views-top
 views-top: $(BUILD)/holm_twe/views.done.$(views-top_KEY)
