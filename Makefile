@@ -18,6 +18,7 @@ include tools/power.mk
 include tools/handoff.mk
 include tools/eco.mk
 include tools/respin.mk
+include tools/fast.mk
 
 # Sign-off checks that need only the sources, coverage included since the RTL is frozen
 .PHONY: function-lane function-top
@@ -46,19 +47,25 @@ check-floorplan: place-lane
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_floorplan.py --level twe_lane --def $(BUILD)/twe_lane/4_place.def
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_floorplan.py --cases tests/cases/floorplan
 
-# Every release rebuilt, and release 1.2 signed off, the lane first, with the figures written to runs/signoff.csv
-# Release 1.0's layouts and release 1.1's ECO are rebuilt and compared with their GDS checksums. Release 1.2 is
-# the lane respun for power by an ECO on release 1.0's routed lane, in release 1.1's routed top as it stands:
-# its lane is signed off first, since the top reads that run's report, then the top, then the own checks.
-# A release run compares its figures with that table, so it follows this target on the same build.
-.PHONY: signoff release
-signoff: power-build
+# Every release rebuilt to its checksums, and release 1.3, the 1.1 GHz grade, built and signed off, the lane first
+# Releases 1.0 and 1.2 are rebuilt and compared with their GDS checksums, and release 1.1's ECO with its own
+# (make release-1.2-gds). The grade's lane is signed off first, since its top reads that run's report, then its
+# top, then the own checks on the grade's layout. A release run compares its figures with runs/signoff.csv,
+# which --record writes, so it follows this target on the same build.
+.PHONY: signoff release handoff
+signoff: release-1.2-gds
+	$(MAKE) --no-print-directory signoff-fast
+# The release bars allow nothing open, so a level that fails them does not stop the other's run
+release: release-fast
+handoff: handoff-fast
+
+# Release 1.2's sign-off, release bars and own checks: the respun lane in release 1.1's routed top
+.PHONY: signoff-1.2 release-1.2
+signoff-1.2: power-build
 	signoff run $(POWER_CONFIG) -j $(THREADS) -D build=$(BUILD) -D layout=$(POWER_LANE) --record
 	signoff run $(POWER_TOP_CONFIG) -j $(THREADS) -D build=$(BUILD) --record
 	$(MAKE) --no-print-directory own-checks-power
-# The release bars allow nothing open, so a level that fails them does not stop the other's run: both run, and
-# the target fails at the end if either did.
-release:
+release-1.2:
 	@status=0; \
 	signoff run $(POWER_CONFIG) -j $(THREADS) -D build=$(BUILD) -D layout=$(POWER_LANE) --release --out $(BUILD)/signoff/twe_lane_power.release || status=1; \
 	signoff run $(POWER_TOP_CONFIG) -j $(THREADS) -D build=$(BUILD) --release --out $(BUILD)/signoff/holm_twe_power.release || status=1; \
@@ -88,6 +95,7 @@ handoff-1.0:
 # frozen top's RTL is locked and its testbench is kept as released, so their function checks stand from
 # release 1.0.
 CI_STEPS := tool-versions function-lane function-eco eco-bench place-lane equivalence-lane early-lane early-top check-floorplan \
+            early-fast-lane \
             early-power-lane power-cases
 .PHONY: ci
 ci:

@@ -8,11 +8,30 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
 }
 
+# Grade
+# The releases run clk at 1.0 GHz and the fast grade at 1.1 GHz (909 ps, rounded down to the picosecond).
+# The grades differ only in the period and in the tile-buffer budget, which is the top's share of the
+# cycle for that interface (45%); the drain side's budgets are the top's own wire and register delays.
+# TWE_GRADE names the grade, and the releases leave it unset.
+set grade release
+if {[info exists ::env(TWE_GRADE)]} {
+    set grade $::env(TWE_GRADE)
+}
+if {$grade eq "fast"} {
+    set clk_period 909
+    set top_tb_budget 410
+} elseif {$grade eq "release"} {
+    set clk_period 1000
+    set top_tb_budget 450
+} else {
+    error "unknown grade $grade"
+}
+
 # Clock
 if {$mode eq "shift"} {
     create_clock -name clk -period 10000 [get_ports clk]
 } else {
-    create_clock -name clk -period 1000 [get_ports clk]
+    create_clock -name clk -period $clk_period [get_ports clk]
 }
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -34,16 +53,18 @@ if {![info exists ::env(SDC_NO_PORT_DRIVER)]} {
 set_load 4 [all_outputs]
 
 # Tile-buffer side
-# These budgets take the top's 450 ps and add its port buffer in the north rows and the short wire down to the lane's north edge (50 ps).
+# These budgets take the top's and add its port buffer in the north rows and the short wire down to the lane's north edge (50 ps).
+set tb_budget [expr {$top_tb_budget + 50}]
 set clk_outside [at_mean_arrival clk]
-set_input_delay {*}$clk_outside -max 500 [get_ports {tb_valid tb_data[*]}]
+set_input_delay {*}$clk_outside -max $tb_budget [get_ports {tb_valid tb_data[*]}]
 set_input_delay {*}$clk_outside -min 0 [get_ports {tb_valid tb_data[*]}]
-set_output_delay {*}$clk_outside -max 500 [get_ports tb_ready]
+set_output_delay {*}$clk_outside -max $tb_budget [get_ports tb_ready]
 set_output_delay {*}$clk_outside -min 0 [get_ports tb_ready]
 
 # Drain side
 # The grants come from the drain's grant registers in the south band, and the outputs go to its chain registers 30 to 100 um away.
-# The lane keeps about 660 ps for the grant fan-out and 640 ps after its output registers, and the top 250 to 300 ps for wire, merge logic and setup.
+# The top keeps 250 to 300 ps for wire, merge logic and setup in either grade, and the lane the rest of the cycle
+# for the grant fan-out and after its output registers (at 1.0 GHz about 660 and 640 ps).
 set_input_delay {*}$clk_outside -max 250 [get_ports {out_grant out_grant_mask}]
 set_input_delay {*}$clk_outside -min 0 [get_ports {out_grant out_grant_mask}]
 set_output_delay {*}$clk_outside -max 300 [get_ports {out_push out_push_mask out_push_rows[*] out_valid out_data[*]}]
@@ -59,7 +80,7 @@ set_input_delay {*}$clk_outside -min 0 [get_ports rst_n]
 if {$mode eq "shift"} {
     set scan_budget 3000
 } else {
-    set scan_budget 500
+    set scan_budget $tb_budget
 }
 set_input_delay {*}$clk_outside -max $scan_budget [get_ports {scan_in[*]}]
 set_input_delay {*}$clk_outside -min 0 [get_ports {scan_in[*]}]

@@ -168,6 +168,11 @@ if {$level eq "twe_lane"} {
     set core_width [snap_up [expr {($cell_area + $tap_area) / $lane_utilization / $core_height}] [expr {2 * $site_width}]]
     set die_width [expr {$core_width + 2 * $lane_margin}]
     set die_height [expr {$core_height + 2 * $lane_margin}]
+    # A grade that keeps the released abstract gives the released die width instead
+    if {[info exists ::env(LANE_DIE_WIDTH)]} {
+        set die_width $::env(LANE_DIE_WIDTH)
+        set core_width [expr {$die_width - 2 * $lane_margin}]
+    }
     puts [format "floorplan: lane cells %.0f um2 with scan flops, core %.3f x %.3f um, die %.3f x %.3f um" \
         $cell_area $core_width $core_height $die_width $die_height]
 
