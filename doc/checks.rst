@@ -75,6 +75,17 @@ target                      what it checks
                             with one cell moved
 ==========================  ==================================================
 
+Release 1.3, the 1.1 GHz grade, runs every check above on its own layout
+with ``make own-checks-fast`` (``tools/fast.mk``), into
+``build/fast/checks/``: the grade's lane in the grade's top, flat timing at
+909 ps with the grade's constraints (``FLAT_ENV``), the IR total from the
+grade's sign-off runs at the power virus at 1.1 GHz, and before them the
+floorplan and scan target check on the grade's placed lane
+(``fast-check-floorplan``). ``make fast-lef-lane`` compares the grade lane's
+LEF with release 1.0's byte for byte; it failed as it must on the first
+trial, whose outline was sized from the grade's netlist
+(``runs/fast_grade.rst``).
+
 ``scripts/lane_power.py`` (``make power-breakdown``) is no pass or fail
 check: it sums a sign-off run's power table by cause, and stops when the table
 and the netlist disagree (``runs/lane_power.rst``).

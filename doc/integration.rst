@@ -33,6 +33,44 @@ Changes in release 1.2
 * The GDS of the lane and of the top are new (lane ``991f76a1...``, top
   ``19938abf...``); the top's layout outside the lanes is release 1.1's.
 
+Release 1.3: the 1.1 GHz grade
+------------------------------
+
+Release 1.3 is the grade ``fast`` of release 1.1's design for the GPU's
+faster bin, where the shader core, the tile buffer and the L2 fabric run at
+1.1 GHz. It is release 1.1's RTL with the same outline, pins, floorplan and
+power grid, laid out anew at a ``clk`` period of 909 ps. Releases 1.0, 1.1 and
+1.2 stay as released.
+
+* Same abstracts: ``twe_lane.lef`` is release 1.0's byte for byte, and the
+  top keeps release 1.1's die (792.396 um by 128.520 um), pins, pin order and
+  bump sites. Place the grade as you placed release 1.1.
+* New views: both levels' GDS, Liberty at SS, TT and FF, netlists, SPEF and
+  SDC are new, and so are the power-virus vectors, which run at 909 ps, and
+  the IR maps at the grade's power.
+* The grade's budgets, each the same in ``func`` and ``shift``, counted from
+  the block's mean clock arrival as below:
+
+  ===============================================  ============  ===========  ============
+  ports                                            clock         input delay  output delay
+  ===============================================  ============  ===========  ============
+  ``tb_valid``, ``tb_data``, ``tb_flush_*``        ``clk``       410 ps
+  ``tb_ready``, ``tb_flush_ready``, ``tb_done_*``  ``clk``                    410 ps
+  ``axi_awready``, ``axi_wready``, ``axi_b*``      ``clk``       455 ps
+  other AXI ports                                  ``clk``                    500 ps
+  ``scan_in``, ``scan_out`` in ``func``            ``clk``       410 ps       410 ps
+  ``ring_in_*``, ``ring_out_*``                    ``ring_clk``  4 ns         4 ns
+  ``scan_in``, ``scan_out`` in ``shift``           either        3 ns         3 ns
+  ===============================================  ============  ===========  ============
+
+  These are 45%, 50% and 55% of the 909 ps cycle for the tile buffer, the AXI
+  inputs and the AXI outputs, each rounded up to the picosecond so that the
+  block's own share is never larger.
+* One bound, 909 ps in both modes, holds the assertion of ``rst_n`` and
+  ``ring_rst_n`` to each synchronizer's clear and every crossing between
+  ``clk`` and ``ring_clk`` (1.0 ns in the releases).
+* Throughput and latency are counted in cycles and do not change.
+
 Pins and sides
 --------------
 

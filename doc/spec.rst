@@ -931,6 +931,87 @@ through it. A bit shifted through a chain is therefore inverted once per flop,
 and a scan shift test must expect the pattern inverted when the chain length is
 odd.
 
+The 1.1 GHz grade
+-----------------
+
+The GPU's faster bin runs the shader core, the tile buffer and the L2 fabric
+at 1.1 GHz. The grade ``fast`` is release 1.1's design for that bin: the same
+RTL (the ECO ``drain_order`` applied), testbench, outlines, pins, floorplan and
+power grid, with both levels synthesized and laid out anew for a ``clk``
+period of 909 ps, 1.1 GHz rounded down to the picosecond. Its levels are signed
+off as ``twe_lane_fast`` and ``holm_twe_fast`` and built in ``build/fast``.
+Levels, clocks, modes, instances and port names are release 1.1's.
+
+The constraints hold the grade's figures as variables beside the release's,
+and ``TWE_GRADE=fast`` selects them in synthesis, layout and sign-off alike; the
+releases leave it unset and rebuild byte for byte. Setup uncertainty stays 30
+ps and hold uncertainty 8 ps, OCV 5%, setup is timed at SS and hold at SS and
+FF.
+
+Each interface on the shader-core clock keeps its share of the cycle. The
+outside's share is rounded up to the picosecond, so that the block's own share
+is never larger than the specification gives it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - ports
+     - share
+     - exact
+     - budget
+     - at 1.0 GHz
+   * - tile-buffer ports, each way
+     - 45%
+     - 409.05 ps
+     - 410 ps
+     - 450 ps
+   * - AXI inputs
+     - 50%
+     - 454.5 ps
+     - 455 ps
+     - 500 ps
+   * - AXI outputs
+     - 55%
+     - 499.95 ps
+     - 500 ps
+     - 550 ps
+   * - chain ends in ``func``
+     - tile-buffer
+     - --
+     - 410 ps
+     - 450 ps
+
+The constraints give a functional port the same budget in both modes.
+``ring_clk``, the ring budgets (4 ns each way at 10 ns), scan shift (100 MHz,
+3 ns at the scan ports) and the ring's 300 ps uncertainty are unchanged. One
+bound holds every ``set_max_delay``, the two crossings between ``clk`` and
+``ring_clk`` and the assertion of ``rst_n`` and ``ring_rst_n``: 909 ps in the
+grade in both modes, and 1.0 ns in the releases. Release 1.1 had 602 ps of
+slack on the resets and 761 ps on the crossings.
+
+The lane's budgets follow from the top's floorplan as before (run record Lane
+port budgets): the tile-buffer ports 460 ps (the top's 410 ps, its port buffer
+in the north rows and the wire down to the lane, 50 ps), the chain ends 460 ps
+in ``func``, and the drain side unchanged, since its budgets are the top's own
+wire, register and merge delays and do not scale with the clock: the grants
+250 ps in, the ``out_*`` outputs 300 ps, ``rst_n`` 300 ps.
+
+Throughput and latency are counted in cycles and are unchanged: 36 and 132
+cycles a tile, 58 and 63 for the lopsided streams, and at most 7 cycles from
+the tile-buffer port to the lane store write. Static IR drop stays within 3%
+per rail at 1.25 times the power virus's power at 1.1 GHz, with the lane's
+share 0.5% and the top's 1.9%, and each SRAM counts 5.5 mW (5 mW at 1.0 GHz,
+scaled with the clock). The power virus runs at 909 ps, so its window of the
+fourth to the thirteenth tile moves from 261 to 585 ns to about 237 to 532 ns.
+SLVT stays at most 35% of cells. The die areas (6,751 and 101,840 um2) and the
+cell ceilings are release 1.0's.
+
+Both levels keep their abstracts: the lane's LEF equals release 1.0's, which
+``make fast-lef-lane`` compares, and the top keeps release 1.1's outline and
+pins. The chip places the grade as it placed release 1.1 and takes new timing,
+power and GDS views.
+
 Rules from a second reading
 ---------------------------
 

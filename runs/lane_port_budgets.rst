@@ -34,6 +34,38 @@ At 1 ns with 30 ps of setup uncertainty and a 5% derate, the lane keeps about
 its output registers. Every port is driven by ``BUFx2_ASAP7_75t_R`` and every
 output carries 4 fF, as at the top.
 
+The 1.1 GHz grade
+-----------------
+
+The grade's lane sits in the same top floorplan, with the same port buffers
+and wires, so each budget is derived again from the same parts at 909 ps:
+
+=====================================  =========  ======  ================================================
+ports                                  direction  budget  from
+=====================================  =========  ======  ================================================
+``tb_valid``, ``tb_data``              in         460 ps  the top's 410 ps (45% of 909 ps, rounded up),
+                                                          its port buffer and the wire down to the lane's
+                                                          north edge (50 ps, as at 1.0 GHz)
+``tb_ready``                           out        460 ps  the top's 410 ps plus the same buffer and wire
+``out_grant``, ``out_grant_mask``      in         250 ps  unchanged: a grant register's clock to output,
+                                                          wire, buffer and skew do not scale with the clock
+``out_*`` outputs                      out        300 ps  unchanged: wire, buffer, merge gate and setup
+``rst_n``                              in         300 ps  unchanged
+``scan_in``, ``scan_out`` in func      both       460 ps  the tile-buffer budget, as before
+``scan_in``, ``scan_out`` in shift     both       3 ns    the top's scan budget, unchanged
+=====================================  =========  ======  ================================================
+
+The drain side's budgets are the top's own delays, so the lane takes the
+whole of the shorter cycle on those ports: at 909 ps it keeps about 570 ps
+for the grant fan-out and 550 ps after its output registers. In release
+1.1's flat timing the worst setup across the lane boundary was +138.9 ps
+(``runs/flat_timing.rst``), so the top's side of these ports has about 48 ps
+in hand at 909 ps before the grade's own layout. The constraints compute the
+tile-buffer budget as the top's plus 50 ps, so both grades read one rule, and
+``signoff/twe_lane_fast.toml`` holds the lane to these figures.
+
+Early sign-off
+--------------
 Early sign-off
 --------------
 
