@@ -156,3 +156,15 @@ ir-maps:
 cell-counts: final-lane final-top
 	$(PYTHON) scripts/cell_counts.py --lane $(LANE_SYNTH)/synth.v $(BUILD)/twe_lane/4_place.def $(BUILD)/twe_lane/final.def \
 	 --top $(TOP_SYNTH)/synth.v $(BUILD)/holm_twe/4_place.def $(BUILD)/holm_twe/final.def
+
+# Routed pictures and IR maps of release 1.3, the 1.1 GHz grade, from its layouts and sign-off runs
+.PHONY: fast-pictures fast-ir-maps
+fast-pictures: fast-final-lane fast-final-top
+	convert $(FAST_TOP)/final.png -resize 1600x doc/images/holm_twe_fast_routed.png
+	convert $(FAST_TOP)/final.png -resize 800x doc/images/holm_twe_fast_routed_small.png
+	convert $(FAST_LANE)/final.png -resize 500x doc/images/twe_lane_fast_routed.png
+fast-ir-maps:
+	$(MAKE) --no-print-directory ir-maps IR_MAPS=$(FAST)/maps LANE_SIGNOFF=$(BUILD)/signoff/twe_lane_fast LANE_LAYOUT=$(FAST_LANE) \
+	 TOP_SIGNOFF=$(BUILD)/signoff/holm_twe_fast TOP_LAYOUT=$(FAST_TOP)
+	cp $(FAST)/maps/twe_lane_ir.png doc/images/twe_lane_fast_ir.png
+	cp $(FAST)/maps/holm_twe_ir.png doc/images/holm_twe_fast_ir.png
