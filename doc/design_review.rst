@@ -419,3 +419,67 @@ The results of P1 to P3 come from the sign-off runs of ``twe_lane_power``
 and ``holm_twe_power`` and the own checks of release 1.2, made step by step on
 the build of commit 75cf792 and again in one ``make signoff`` in a fresh clone
 of commit 4cc0c2e, with the same results (``runs/release_1_2.rst``).
+
+Review of the 1.1 GHz grade (after release 1.2)
+-----------------------------------------------
+
+Release 1.3 is a 1.1 GHz grade of release 1.1's design, both levels laid out
+anew at 909 ps with their abstracts kept (Holm-TWE architecture, a 1.1 GHz
+grade). The plan's budgets were recomputed at 909 ps: the port roundings leave
+the block's share smaller in every case (409.05 to 410, 454.5 to 455, 499.95
+to 500 ps). Three faults of the plan were fixed, and no requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 26 25 26 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - result
+   * - G1
+     - high
+     - The grade named the released design files, whose ``clk`` has a period
+       of 1.0 ns. Sign-off runs every bench at the design file's period and
+       requires the power run within 1% of the SDC's, so ``power`` fails in
+       ``twe_lane_fast`` at 1.000 against 0.909 ns, ``ir`` has no power, the
+       top's ``levels`` follows, and the vectors and IR maps would be those of
+       1.0 GHz.
+     - The grade has its own design files, ``designs/twe_lane_fast.json`` and
+       ``designs/holm_twe_fast.json``, with ``clk`` at 0.909 ns
+       (``period_ns`` and ``target_ns``); the power virus window moves to
+       about 237 to 532 ns, and the vectors run at 909 ps
+       (``VECTOR_PERIOD_NS``).
+     - ``power`` and ``ir`` of both grade runs; the window figures in
+       ``runs/fast_grade.rst``.
+     - passed: ``power`` 4 of 4 in both runs (the bench runs ``clk`` at 0.91 ns, the SDC 0.909), window 237 to 531 ns; ``ir`` 2 of 2, lane 0.109% and 0.116%, top 1.272% and 1.126%
+   * - G2
+     - medium
+     - The locked ``max_delay_ns`` of 0.909 binds the longest
+       ``set_max_delay`` in every mode, and the constraints bounded the two
+       reset assertions as well as the two crossings at 1,000 ps. Making only
+       the period and the port budgets variables leaves the resets at 1.0 ns,
+       so ``sdc`` fails in both modes; a bound written as the mode's period
+       gives ``shift`` 10 ns and fails the same way.
+     - One variable, ``crossing_bound``, holds both resets and both
+       crossings: 909 ps in the grade in both modes and 1,000 ps in the
+       releases, stated in the specification and the integration notes.
+     - ``sdc`` and ``slack`` of ``holm_twe_fast`` in both modes.
+     - passed: ``sdc`` 23 of 23 and ``slack`` 42 of 42 of ``holm_twe_fast``, longest ``set_max_delay`` 0.909 ns; reset recovery +432.5 ps at SS
+   * - G3
+     - low
+     - The released configurations carry ``shift`` entries for ``tb_`` and
+       ``axi_`` and ``func`` entries for the chain ends at the 1.0 GHz values
+       (0.45, 0.50, 0.55), while the constraints use one budget in both
+       modes. Carried over, they fail against the grade's 0.410.
+     - ``signoff/holm_twe_fast.toml`` gives those entries the grade's values
+       (0.410, 0.455 and 0.500); the lane's follow from the top's floorplan
+       (460 ps on the tile-buffer ports and chain ends,
+       ``runs/lane_port_budgets.rst``).
+     - ``sdc`` of both grade runs.
+     - passed: ``sdc`` 20 of 20 of ``twe_lane_fast`` and 23 of 23 of ``holm_twe_fast``
+
+The results of G1 to G3 come from the sign-off runs of ``twe_lane_fast`` and
+``holm_twe_fast`` on the build of commit a72c982 (``runs/fast_grade.rst``).

@@ -70,6 +70,17 @@ power grid, laid out anew at a ``clk`` period of 909 ps. Releases 1.0, 1.1 and
   ``ring_rst_n`` to each synchronizer's clear and every crossing between
   ``clk`` and ``ring_clk`` (1.0 ns in the releases).
 * Throughput and latency are counted in cycles and do not change.
+* Power and drop at 1.1 GHz: at the power virus the grade's block draws
+  174.7 mW at TT (each lane 7.48 mW, each SRAM counted at 5.5 mW), so each
+  rail carries about 250 mA, or 312 mA at 1.25 times that power, about 21 mA
+  a bump. The lane drops 0.109% on VDD and 0.116% on VSS and the top 1.272%
+  and 1.126%, which at 1.25 times gives 1.73% and 1.55% of the 3% (sign-off
+  runs of ``twe_lane_fast`` and ``holm_twe_fast`` on the build of commit
+  a72c982). The maps are ``doc/images/holm_twe_fast_ir.png`` and
+  ``doc/images/twe_lane_fast_ir.png``.
+* Timing of the grade's views: the lane's setup slack is +80.9 ps and its
+  hold +7.9 ps at FF; the top's +42.6 ps and +10.4 ps, and flat timing of
+  both levels +35.0 ps and +8.1 ps (same build).
 
 Pins and sides
 --------------

@@ -47,6 +47,11 @@ lane, power respin     4cc0c2e, fresh       sign-off (open)   113.7      0      
 top, release 1.2       4cc0c2e, fresh       sign-off (open)   49.3       0          9.8     0         0      8,157     --
 lane, power respin     b92b51c, fresh       release (fail)    113.7      0          6.2     0         0      3,834     22,955
 top, release 1.2       b92b51c, fresh       release (fail)    49.3       0          9.8     0         0      8,157     --
+lane, grade, own die   efea327, tree        routing           64.9       0          6.8     --        0      --        --
+lane, 1.1 GHz grade    a72c982              routing           69.8       0          8.1     --        0      --        --
+top, 1.1 GHz grade     a72c982              routing           35.0       0          10.9    --        0      --        --
+lane, 1.1 GHz grade    a72c982              sign-off (fail)   80.9       0          7.9     0         0      4,042     25,675
+top, 1.1 GHz grade     a72c982              sign-off (fail)   42.6       0          10.4    0         0      8,064     --
 =====================  ===================  ================  =========  =========  ======  ========  =====  ========  ======
 
 Hold is not timed before the clock tree is built, and DRC only on a routed
@@ -65,6 +70,8 @@ view.
 Records
 -------
 
+* ``fast_grade.rst``: release 1.3, the 1.1 GHz grade: its first trial at 909
+  ps, the lane's outline kept, and the sign-off runs of both levels.
 * ``first_synthesis.rst``: the first synthesis of both levels, the lane's FIFO
   depth and the areas that size the floorplan.
 * ``lane_route.rst``: the lane's clock tree, routing, fill and views.

@@ -59,3 +59,72 @@ and the lane's worst path is again into ``u_reservation.reserved_words[2]``
 (+69.8 ps). Every path that release 1.1's record named met the grade's cycle
 in the flow's own timing after routing, so no layout change was made before
 sign-off read the layouts.
+
+Sign-off of the first trial
+---------------------------
+
+Sign-off read both levels of the first trial as laid out (build of commit
+a72c982, whose build inputs commit d95933d keeps; runs without ``--record``,
+so ``record`` had no row to compare and the top's ``levels`` followed the
+lane's run):
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 156 s
+   PASS  goals        1 of 1 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for twe_lane_fast: run once with --record, and commit it
+   SIGNOFF FAIL twe_lane_fast (not signed off): 28 passed; failed: record; not applicable: macros, antenna, rebuilt, levels, faults
+
+   PASS  slack        42 of 42 items passed, 473 s
+   PASS  ir           2 of 2 items passed, 1230 s
+   PASS  mutants      2 of 2 items passed, 3426 s
+   PASS  drc          3 of 3 items passed, 3721 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail twe_lane: build/signoff/twe_lane_fast/report.json says FAIL
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL holm_twe_fast (not signed off): 29 passed; failed: levels, record; not applicable: antenna, rebuilt, faults
+
+Every check that judges the layout passed on the first trial, so the grade
+took no layout change. Its figures, against release 1.1's at 1.0 GHz
+(``runs/eco_drain_order.rst``; release 1.1's lane is release 1.0's):
+
+==========================================  ==========================  ==========================
+figure                                      grade at 909 ps             release 1.1 at 1.0 ns
+==========================================  ==========================  ==========================
+lane setup at SS (sign-off)                 +80.9 ps                    +125.7 ps
+lane hold at FF (sign-off)                  +7.9 ps                     +8.0 ps
+top setup at SS (sign-off)                  +42.6 ps, ``axi_wready``    +49.3 ps, ``axi_wready``
+                                            into the W clock gate       into the W clock gate
+top hold at FF (sign-off)                   +10.4 ps                    +9.8 ps
+top setup in ``shift`` at SS                +68.2 ps                    +116.0 ps
+flat setup at SS, func                      +35.0 ps, in the top        +31.9 ps
+flat setup across the lane boundary         +96.3 ps                    +138.9 ps in release 1.0
+flat hold at FF                             +8.1 ps, inside a lane      +7.9 ps
+longest ``set_max_delay``                   0.909 ns, both modes        1.0 ns
+lane power at the power virus, TT           7.483 mW                    6.680 mW
+strip power at the power virus, TT          174.71 mW                   158.6 mW
+power virus window                          237 to 531 ns               257 to 581 ns
+lane IR drop, VDD and VSS                   0.109%, 0.116%              0.104%, 0.108%
+top IR drop, VDD and VSS                    1.272%, 1.126%              1.113%, 1.093%
+IR total at 1.25 times, worst rail          1.727% (own check)          1.521%
+SLVT share of the whole strip               1.76% of 271,181 cells      2.01% of 267,371 cells
+lane cells routed (sign-off)                25,675                      25,141
+lane utilization, routed                    62.0%                       61.0%
+==========================================  ==========================  ==========================
+
+The design review put ``room_b[3]`` at about -33 ps in sign-off and -59 ps
+flat if release 1.1's layout ran at 909 ps unchanged. Laid out anew at 909
+ps, the arbiter's placement and sizing came out for the shorter cycle:
+``room_b[3]`` was +46.0 ps in the flow's routed timing, and neither sign-off
+nor flat timing names it among the worst paths. The top's worst path in
+sign-off is again ``axi_wready`` into the W clock gate (+42.6 ps); flat
+timing's is ``u_drain.u_header.block_b[6]`` (+35.0 ps). The own checks on
+the grade's layout passed 9 of 9, with the floorplan and scan targets of the
+grade's placed lane (34 of 34 items) before them (``make own-checks-fast``,
+same build).
+
+Nothing was tried beyond the first trial, since nothing missed: no SLVT, no
+sizing and no placement change against release 1.0's scripts. The delay
+cells and RVT inner flops of release 1.2 were not taken over, since the
+grade has no power goal and its hold margins stand as release 1.1's.
