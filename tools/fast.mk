@@ -45,9 +45,7 @@ fast-views-lane: $(FAST_LANE)/views.done.$(fast-views-lane_KEY)
 # The grade keeps the lane's abstract: its LEF must be release 1.0's, byte for byte
 .PHONY: fast-lef-lane
 fast-lef-lane: fast-views-lane views-lane
-	@cmp $(BUILD)/twe_lane/views/twe_lane.lef $(FAST_LANE)/views/twe_lane.lef \
-	 && echo "fast: the grade lane's LEF equals release 1.0's" \
-	 || { echo "fast: the grade lane's LEF differs from release 1.0's"; exit 1; }
+	$(call lef_compare,$(FAST_LANE),fast,the grade lane's)
 
 # The top's layout stages, with the grade's lane
 FAST_LANE_LEF := $(FAST_LANE)/views/twe_lane.lef

@@ -50,9 +50,7 @@ power-views-lane: $(POWER_LANE)/views.done.$(power-views-lane_KEY)
 # The respun lane's LEF must be release 1.0's, byte for byte
 .PHONY: power-lef-lane
 power-lef-lane: power-views-lane views-lane
-	@cmp $(BUILD)/twe_lane/views/twe_lane.lef $(POWER_LANE)/views/twe_lane.lef \
-	 && echo "power: the respun lane's LEF equals release 1.0's" \
-	 || { echo "power: the respun lane's LEF differs from release 1.0's"; exit 1; }
+	$(call lef_compare,$(POWER_LANE),power,the respun lane's)
 
 # Power breakdown of a lane layout from a sign-off run's power table: make power-breakdown LAYOUT=... RUN=...
 .PHONY: power-breakdown

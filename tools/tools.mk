@@ -111,6 +111,13 @@ $(eval $(call layout_stage,cts-lane,twe_lane,cts,place-lane,$(LANE_ENV),$(LANE_S
 $(eval $(call layout_stage,route-lane,twe_lane,route,cts-lane,$(LANE_ENV),$(LANE_SDC)))
 $(eval $(call layout_stage,final-lane,twe_lane,finish,route-lane,$(LANE_ENV),$(LANE_SDC)))
 
+# A lane layout keeps release 1.0's abstract: its LEF must be release 1.0's, byte for byte: folder, prefix, whose
+define lef_compare
+	@cmp $(BUILD)/twe_lane/views/twe_lane.lef $(1)/views/twe_lane.lef \
+	 && echo "$(2): $(3) LEF equals release 1.0's" \
+	 || { echo "$(2): $(3) LEF differs from release 1.0's"; exit 1; }
+endef
+
 # Views of a routed level, one session a corner and one for the shift constraints: folder, script, environment, name
 define views_recipe
 	@for corner in slow typical fast shift; do \
