@@ -124,7 +124,33 @@ the grade's layout passed 9 of 9, with the floorplan and scan targets of the
 grade's placed lane (34 of 34 items) before them (``make own-checks-fast``,
 same build).
 
-Nothing was tried beyond the first trial, since nothing missed: no SLVT, no
-sizing and no placement change against release 1.0's scripts. The delay
-cells and RVT inner flops of release 1.2 were not taken over, since the
-grade has no power goal and its hold margins stand as release 1.1's.
+No SLVT, sizing or placement change was made against the release's
+scripts, since nothing missed.
+
+Trial: release 1.2's power recovery on the grade's lane
+-------------------------------------------------------
+
+What the lane's power record learned (delay cells for the hold padding of
+the scan links, RVT flops where no port reaches) was tried on the grade's
+routed lane: release 1.2's ECO script (``flow/power/eco.tcl``) and finishing
+script ran with ``TWE_GRADE=fast`` on the grade lane's routed database, in a
+folder outside the build (commit 9d0c904's tree, 2026-12-23), and sign-off
+read the result with ``--only power,slack``:
+
+==========================  ======================  ======================
+figure                      grade lane as built     with the power ECO
+==========================  ======================  ======================
+inner flops made RVT        --                      5,431 (1,033 port
+                                                    registers kept LVT)
+scan-link hold buffers      3,457                   1,807 delay cells
+power at the power virus    7.483 mW                7.238 mW
+setup at SS                 +80.9 ps                +55.0 ps
+hold at FF                  +7.9 ps                 +5.7 ps
+==========================  ======================  ======================
+
+The ECO saves 0.245 mW a lane (about 2 mW on the strip), but it leaves the
+lane's hold at FF 5.7 ps, under the flow's hold margin of 6 ps, which is
+there because flat timing reads hold inside a lane 4 to 6 ps worse than the
+lane alone. The grade has no power goal, so timing does not allow it, and
+release 1.3 keeps the lane as built. The trial's layout is not part of the
+build.
