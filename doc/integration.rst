@@ -7,7 +7,10 @@ of 792.396 um by 128.520 um, with signals routed on M2 to M7 and its power grid
 on M8 and M9 fed from bumps directly over it. Its ports and their protocols are
 specified in Holm-TWE interface, and its structure in Holm-TWE specification.
 
-These notes describe release 1.2. Its top is release 1.1's routed top as it
+These notes describe release 1.3, the 1.1 GHz grade of release 1.1's design,
+in its own section below, and release 1.2, which the rest of the notes
+describe where the grade's figures are not given. Release 1.2's top is
+release 1.1's routed top as it
 stands, with the functional ECO ``drain_order`` of release 1.1, and its lanes
 are respun for power (``runs/lane_power.rst``). The die, the pins and their
 order, the power grid, the place of every SRAM, lane and cell of the top, the
@@ -282,7 +285,8 @@ Delivered views
 ---------------
 
 Both levels are routed, and every view comes from the routed layout. ``make
-handoff`` rebuilds whatever is out of date and collects the views into
+handoff`` rebuilds whatever is out of date and collects release 1.3's views
+(``make handoff-1.2`` release 1.2's) into
 ``build/handoff/``, with a folder for each level (``twe_lane/`` and
 ``holm_twe/``) and one for the power-virus vectors (``vectors/``). Each
 Liberty and SPEF file is written in a session of its own with only its corner
@@ -383,7 +387,9 @@ SRAM model, without delays and from an unknown start state. ``clk`` runs at
 the fourth tile of the stream to that of the thirteenth, nine tiles of 36
 cycles, which is 257 ns to 581 ns of the run on releases 1.1 and 1.2 (261 ns to 585
 ns on release 1.0: with the ECO's grant order the fourth tile's last W beat
-comes 4 ns earlier). Sign-off takes the power of both
+comes 4 ns earlier). Release 1.3's vectors, which ``make handoff`` delivers,
+run ``clk`` at 909 ps, so their window is 237 ns to 531 ns, nine tiles of 36
+cycles, and each SAIF file covers 294000 ps. Sign-off takes the power of both
 levels over the same window. The files are in ``build/handoff/vectors/``.
 
 ======================  ============================  =========================================
