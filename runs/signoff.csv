@@ -39,6 +39,27 @@ holm_twe_drain_order,setup_slack_ns,0.049263
 holm_twe_drain_order,synth_cells,22964
 holm_twe_drain_order,timed_endpoints,45114
 holm_twe_drain_order,wire_length_um,837110
+holm_twe_fast,bench_distinct_tile_cycles,132
+holm_twe_fast,bench_lopsided_pair_tile_cycles,62
+holm_twe_fast,bench_lopsided_tile_cycles,57.5
+holm_twe_fast,bench_power_virus_from_ns,237
+holm_twe_fast,bench_power_virus_tile_cycles,36
+holm_twe_fast,bench_power_virus_to_ns,531
+holm_twe_fast,bench_top_lane_read_cycles,16
+holm_twe_fast,bench_uniform_tile_cycles,36
+holm_twe_fast,cell_area_um2,8063.7
+holm_twe_fast,core_area_um2,100845
+holm_twe_fast,die_area_um2,101839
+holm_twe_fast,excepted_endpoints,356
+holm_twe_fast,exceptions,10
+holm_twe_fast,hold_slack_ns,0.0104
+holm_twe_fast,max_delays_ns,0.909
+holm_twe_fast,period_ns,0.909
+holm_twe_fast,power_mw,174.714
+holm_twe_fast,setup_slack_ns,0.042605
+holm_twe_fast,synth_cells,22971
+holm_twe_fast,timed_endpoints,45114
+holm_twe_fast,wire_length_um,824851
 holm_twe_power,bench_distinct_tile_cycles,132
 holm_twe_power,bench_lopsided_pair_tile_cycles,62
 holm_twe_power,bench_lopsided_tile_cycles,57.5
@@ -78,6 +99,26 @@ twe_lane,setup_slack_ns,0.125742
 twe_lane,synth_cells,17089
 twe_lane,timed_endpoints,26936
 twe_lane,wire_length_um,140349
+twe_lane_fast,bench_distinct_tile_cycles,132
+twe_lane_fast,bench_lopsided_pair_tile_cycles,62
+twe_lane_fast,bench_lopsided_tile_cycles,57.5
+twe_lane_fast,bench_power_virus_from_ns,237
+twe_lane_fast,bench_power_virus_tile_cycles,36
+twe_lane_fast,bench_power_virus_to_ns,531
+twe_lane_fast,bench_top_lane_read_cycles,16
+twe_lane_fast,bench_uniform_tile_cycles,36
+twe_lane_fast,cell_area_um2,4042.14
+twe_lane_fast,core_area_um2,6571.5
+twe_lane_fast,die_area_um2,6750.66
+twe_lane_fast,excepted_endpoints,0
+twe_lane_fast,exceptions,2
+twe_lane_fast,hold_slack_ns,0.007932
+twe_lane_fast,period_ns,0.909
+twe_lane_fast,power_mw,7.48258
+twe_lane_fast,setup_slack_ns,0.080891
+twe_lane_fast,synth_cells,17173
+twe_lane_fast,timed_endpoints,26936
+twe_lane_fast,wire_length_um,144216
 twe_lane_power,bench_distinct_tile_cycles,132
 twe_lane_power,bench_power_virus_from_ns,261
 twe_lane_power,bench_power_virus_tile_cycles,36
