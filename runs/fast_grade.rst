@@ -154,3 +154,44 @@ there because flat timing reads hold inside a lane 4 to 6 ps worse than the
 lane alone. The grade has no power goal, so timing does not allow it, and
 release 1.3 keeps the lane as built. The trial's layout is not part of the
 build.
+
+Fresh clone: make signoff
+-------------------------
+
+A fresh clone of commit d95933d with an empty ``build/`` (a link to an empty
+folder) ran one ``make signoff`` from 04:16:19 to 05:49:13 UTC on
+2026-12-23, four threads: releases 1.0, 1.1 and 1.2 rebuilt and matched
+their five GDS checksums by 04:32 (16 minutes), the grade was built by 04:38
+(6 minutes), the lane's sign-off took 12 minutes, the top's 57 and the own
+checks 2.5.
+
+.. code-block:: text
+
+   build/twe_lane/final.gds: OK
+   build/holm_twe/final.gds: OK
+   build/eco/drain_order/holm_twe/final.gds: OK
+   build/power/twe_lane/final.gds: OK
+   build/power/holm_twe/final.gds: OK
+   fast: the grade lane's LEF equals release 1.0's
+   PASS  slack        30 of 30 items passed, 229 s
+   PASS  ir           2 of 2 items passed, 631 s
+   PASS  mutants      2 of 2 items passed, 743 s
+   SIGNOFF PASS twe_lane_fast: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+   PASS  frozen       4 of 4 items passed, 221 s
+   PASS  slack        42 of 42 items passed, 426 s
+   PASS  sdc          23 of 23 items passed, 2331 s
+   PASS  drc          3 of 3 items passed, 3394 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS holm_twe_fast: 30 passed; not applicable: antenna, rebuilt, faults, record
+   ir: PASS, worst rail 1.7266% at 1.25 times the power virus's power (at most 3%)
+   flat: PASS, func mode at SS setup +35.0 ps, hold +24.7 ps, skew clk 57.3 ps, ring_clk 1.4 ps
+   flat: PASS, func mode at FF setup +207.7 ps, hold +8.1 ps, skew clk 40.1 ps, ring_clk 1.3 ps
+   9 passed, 0 failed
+
+The clone's grade GDS are byte for byte those of the step-by-step build
+(lane ``79e35675...``, top ``5aa7d986...``), and every figure of both
+reports equals that build's but the simulator's own run time. ``record`` was
+not applicable, since ``--record`` wrote the figures; the clone's
+``runs/signoff.csv`` was then committed as commit b321476, to which the
+clone was brought before ``make release``.
