@@ -482,4 +482,6 @@ to 500 ps). Three faults of the plan were fixed, and no requirement was eased.
      - passed: ``sdc`` 20 of 20 of ``twe_lane_fast`` and 23 of 23 of ``holm_twe_fast``
 
 The results of G1 to G3 come from the sign-off runs of ``twe_lane_fast`` and
-``holm_twe_fast`` on the build of commit a72c982 (``runs/fast_grade.rst``).
+``holm_twe_fast`` on the build of commit a72c982, and the fresh clone's
+``make signoff`` (commit d95933d) and ``make release`` (commit b321476) gave
+the same, with SIGNOFF PASS on both levels (``runs/fast_grade.rst``).

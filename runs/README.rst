@@ -54,6 +54,8 @@ lane, 1.1 GHz grade    a72c982              sign-off (fail)   80.9       0      
 top, 1.1 GHz grade     a72c982              sign-off (fail)   42.6       0          10.4    0         0      8,064     --
 lane, 1.1 GHz grade    d95933d, fresh       sign-off          80.9       0          7.9     0         0      4,042     25,675
 top, 1.1 GHz grade     d95933d, fresh       sign-off          42.6       0          10.4    0         0      8,064     --
+lane, 1.1 GHz grade    b321476, fresh       release           80.9       0          7.9     0         0      4,042     25,675
+top, 1.1 GHz grade     b321476, fresh       release           42.6       0          10.4    0         0      8,064     --
 =====================  ===================  ================  =========  =========  ======  ========  =====  ========  ======
 
 Hold is not timed before the clock tree is built, and DRC only on a routed

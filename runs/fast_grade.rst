@@ -195,3 +195,39 @@ reports equals that build's but the simulator's own run time. ``record`` was
 not applicable, since ``--record`` wrote the figures; the clone's
 ``runs/signoff.csv`` was then committed as commit b321476, to which the
 clone was brought before ``make release``.
+
+Fresh clone: make handoff
+-------------------------
+
+On the same build at commit b321476, ``make handoff`` (06:11:45 to 06:12:50
+UTC) passed with 28 files in ``build/handoff/``: both grade levels' GDS, LEF,
+Liberty at SS, TT and FF, netlists, SPEF of each corner, the SDC of ``func``
+(``clk`` at 909 ps) and ``shift``, the IR maps of both sign-off runs, and the
+power-virus vectors written on the grade's netlists at 909 ps (window 237 to
+531 ns). The manifest names commit b321476 and no item that is not signed
+off. The grade top's LEF in the hand-off equals release 1.1's byte for byte
+(``cmp`` of the two views on that build), as the lane's equals release 1.0's.
+
+.. code-block:: text
+
+   handoff: holm_twe/holm_twe_func.sdc, 2265879 bytes
+   handoff: vectors/window.txt, 46 bytes
+   handoff: PASS, 28 files in build/handoff/MANIFEST.txt, commit b321476fd5f01835257a11a74432a917959978c3
+
+Fresh clone: make release
+-------------------------
+
+On the same build at commit b321476, ``make release`` ran from 05:52:07 to
+07:13:05 UTC: the lane's run (12 minutes) and the top's (69 minutes) both
+gave SIGNOFF PASS with the release bars, and ``record`` found every figure
+equal to the rows of ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS twe_lane_fast: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   PASS  mutants      2 of 2 items passed, 3734 s
+   PASS  drc          3 of 3 items passed, 4056 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS holm_twe_fast: 31 passed; not applicable: antenna, rebuilt, faults
