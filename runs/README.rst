@@ -48,6 +48,7 @@ top, release 1.2       4cc0c2e, fresh       sign-off (open)   49.3       0      
 lane, power respin     b92b51c, fresh       release (fail)    113.7      0          6.2     0         0      3,834     22,955
 top, release 1.2       b92b51c, fresh       release (fail)    49.3       0          9.8     0         0      8,157     --
 lane, grade, own die   efea327, tree        routing           64.9       0          6.8     --        0      --        --
+top, release 1.2       de47e06              sign-off (open)   49.3       0          9.8     0         0      8,157     --
 lane, 1.1 GHz grade    a72c982              routing           69.8       0          8.1     --        0      --        --
 top, 1.1 GHz grade     a72c982              routing           35.0       0          10.9    --        0      --        --
 lane, 1.1 GHz grade    a72c982              sign-off (fail)   80.9       0          7.9     0         0      4,042     25,675

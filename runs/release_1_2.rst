@@ -134,6 +134,32 @@ frozen --out build/signoff/frozen13``), 2026-12-23:
 The ``tool:`` row is out of ``signoff/pending``. The runs above, with the
 old table, are kept as they ran.
 
+A whole run of ``holm_twe_power`` with the new table followed on the
+step-by-step build of commit de47e06 (release 1.2's layouts rebuilt to their
+checksums on that build), 07:15 to 08:22 UTC: SIGNOFF OPEN, open only at the
+two rows of ``signoff/pending`` that follow the lane's power goal, with
+``frozen`` passed.
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 300 s
+   PASS  drc          3 of 3 items passed, 3643 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   OPEN  goals        5 of 6 items passed, 0 s
+           fail power_mw: 156.86 (at most 153.2) [open: ...]
+   SIGNOFF OPEN holm_twe_power (not signed off): 29 passed; open: levels, goals; not applicable: antenna, rebuilt, faults
+
+``make handoff-1.2 HANDOFF=build/handoff-1.2`` on the same build then passed
+with 28 files, and release 1.2's manifest names ``frozen`` no more:
+
+.. code-block:: text
+
+   commit 8dbfccf0ee56696903f9bf4ae54aec2f217536a6
+   not signed off: twe_lane_power goals:power_mw
+   not signed off: holm_twe_power levels:twe_lane
+   not signed off: holm_twe_power goals:power_mw
+   handoff: PASS, 28 files in build/handoff-1.2/MANIFEST.txt, commit 8dbfccf0ee56696903f9bf4ae54aec2f217536a6
+
 Before and after
 ----------------
 
