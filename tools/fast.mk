@@ -2,14 +2,12 @@
 #
 # Both levels are synthesized and laid out anew for a clk period of 909 ps with the release's scripts, in
 # $(BUILD)/fast. TWE_GRADE=fast makes the constraints give the grade's period, port budgets and bound;
-# the release's stages leave it unset. The grade's own layout steps are in flow/fast, which the release's
-# stages and their keys do not read.
+# the release's stages leave it unset. The grade has no layout script of its own.
 
 FAST := $(BUILD)/fast
 FAST_LANE := $(FAST)/twe_lane
 FAST_TOP := $(FAST)/holm_twe
 FAST_GRADE := TWE_GRADE=fast
-FAST_FLOW_FILES = $(wildcard flow/fast/*.tcl)
 
 # Synthesis of the lane, and of the patched top with the lane as a black box
 $(eval $(call synth_stage,fast-synth-lane,$(FAST_LANE)/synth,twe_lane,$(LANE_LIST),$(LANE_SDC),,,rst_n,$(LANE_SOURCES),$(FAST_GRADE)))
@@ -26,15 +24,15 @@ fast-synth-top: $(FAST_TOP)/synth/done.$(fast-synth-top_KEY)
 FAST_LANE_DIE_WIDTH := 68.688
 FAST_LANE_ENV = $(FAST_GRADE) LANE_DIE_WIDTH=$(FAST_LANE_DIE_WIDTH) LEVEL=twe_lane BUILD=$(FAST_LANE) NETLIST=$(FAST_LANE)/synth/synth.v SDC=$(LANE_SDC) \
                 PLATFORM_DIR=$(PLATFORM_DIR)
-$(eval $(call layout_stage,fast-floorplan-lane,fast/twe_lane,floorplan,fast-synth-lane,$(FAST_LANE_ENV),$(LANE_SDC) $(FAST_FLOW_FILES)))
-$(eval $(call layout_stage,fast-pdn-lane,fast/twe_lane,pdn,fast-floorplan-lane,$(FAST_LANE_ENV),$(LANE_SDC) $(FAST_FLOW_FILES)))
-$(eval $(call layout_stage,fast-place-lane,fast/twe_lane,place,fast-pdn-lane,$(FAST_LANE_ENV),$(LANE_SDC) $(FAST_FLOW_FILES)))
-$(eval $(call layout_stage,fast-cts-lane,fast/twe_lane,cts,fast-place-lane,$(FAST_LANE_ENV),$(LANE_SDC) $(FAST_FLOW_FILES)))
-$(eval $(call layout_stage,fast-route-lane,fast/twe_lane,route,fast-cts-lane,$(FAST_LANE_ENV),$(LANE_SDC) $(FAST_FLOW_FILES)))
-$(eval $(call layout_stage,fast-final-lane,fast/twe_lane,finish,fast-route-lane,$(FAST_LANE_ENV),$(LANE_SDC) $(FAST_FLOW_FILES)))
+$(eval $(call layout_stage,fast-floorplan-lane,fast/twe_lane,floorplan,fast-synth-lane,$(FAST_LANE_ENV),$(LANE_SDC)))
+$(eval $(call layout_stage,fast-pdn-lane,fast/twe_lane,pdn,fast-floorplan-lane,$(FAST_LANE_ENV),$(LANE_SDC)))
+$(eval $(call layout_stage,fast-place-lane,fast/twe_lane,place,fast-pdn-lane,$(FAST_LANE_ENV),$(LANE_SDC)))
+$(eval $(call layout_stage,fast-cts-lane,fast/twe_lane,cts,fast-place-lane,$(FAST_LANE_ENV),$(LANE_SDC)))
+$(eval $(call layout_stage,fast-route-lane,fast/twe_lane,route,fast-cts-lane,$(FAST_LANE_ENV),$(LANE_SDC)))
+$(eval $(call layout_stage,fast-final-lane,fast/twe_lane,finish,fast-route-lane,$(FAST_LANE_ENV),$(LANE_SDC)))
 
 # Views of the grade's routed lane, which the grade's top is built with
-fast-views-lane_KEY := $(call hash_text,$(LAYOUT_SETTINGS) $(fast-final-lane_KEY))$(call hash_files,$(FLOW_FILES) $(FAST_FLOW_FILES) $(LANE_SDC))
+fast-views-lane_KEY := $(call hash_text,$(LAYOUT_SETTINGS) $(fast-final-lane_KEY))$(call hash_files,$(FLOW_FILES) $(LANE_SDC))
 $(FAST_LANE)/views.done.$(fast-views-lane_KEY): | fast-final-lane
 	@rm -f $(FAST_LANE)/views.done.*
 	$(call views_recipe,$(FAST_LANE),lane_views,$(FAST_LANE_ENV),the grade's routed twe_lane)
@@ -52,16 +50,16 @@ FAST_LANE_LEF := $(FAST_LANE)/views/twe_lane.lef
 FAST_LANE_LIB := $(FAST_LANE)/views/twe_lane_SS.lib
 FAST_TOP_ENV = $(FAST_GRADE) LEVEL=holm_twe BUILD=$(FAST_TOP) NETLIST=$(FAST_TOP)/synth/synth.v SDC=$(TOP_SDC) \
                PLATFORM_DIR=$(PLATFORM_DIR) LANE_LEF=$(FAST_LANE_LEF) LANE_LIB=$(FAST_LANE_LIB)
-$(eval $(call layout_stage,fast-floorplan-top,fast/holm_twe,floorplan,fast-synth-top fast-views-lane,$(FAST_TOP_ENV),$(TOP_SDC) $(FAST_FLOW_FILES)))
-$(eval $(call layout_stage,fast-pdn-top,fast/holm_twe,pdn,fast-floorplan-top,$(FAST_TOP_ENV),$(TOP_SDC) $(FAST_FLOW_FILES)))
-$(eval $(call layout_stage,fast-place-top,fast/holm_twe,place,fast-pdn-top,$(FAST_TOP_ENV),$(TOP_SDC) $(FAST_FLOW_FILES)))
-$(eval $(call layout_stage,fast-cts-top,fast/holm_twe,cts,fast-place-top,$(FAST_TOP_ENV),$(TOP_SDC) $(FAST_FLOW_FILES)))
-$(eval $(call layout_stage,fast-route-top,fast/holm_twe,route,fast-cts-top,$(FAST_TOP_ENV),$(TOP_SDC) $(FAST_FLOW_FILES)))
-$(eval $(call layout_stage,fast-eco-top,fast/holm_twe,eco,fast-route-top,$(FAST_TOP_ENV),$(TOP_SDC) $(FAST_FLOW_FILES)))
-$(eval $(call layout_stage,fast-final-top,fast/holm_twe,finish,fast-eco-top fast-final-lane,$(FAST_TOP_ENV) LANE_GDS=$(FAST_LANE)/final.gds,$(TOP_SDC) $(FAST_FLOW_FILES)))
+$(eval $(call layout_stage,fast-floorplan-top,fast/holm_twe,floorplan,fast-synth-top fast-views-lane,$(FAST_TOP_ENV),$(TOP_SDC)))
+$(eval $(call layout_stage,fast-pdn-top,fast/holm_twe,pdn,fast-floorplan-top,$(FAST_TOP_ENV),$(TOP_SDC)))
+$(eval $(call layout_stage,fast-place-top,fast/holm_twe,place,fast-pdn-top,$(FAST_TOP_ENV),$(TOP_SDC)))
+$(eval $(call layout_stage,fast-cts-top,fast/holm_twe,cts,fast-place-top,$(FAST_TOP_ENV),$(TOP_SDC)))
+$(eval $(call layout_stage,fast-route-top,fast/holm_twe,route,fast-cts-top,$(FAST_TOP_ENV),$(TOP_SDC)))
+$(eval $(call layout_stage,fast-eco-top,fast/holm_twe,eco,fast-route-top,$(FAST_TOP_ENV),$(TOP_SDC)))
+$(eval $(call layout_stage,fast-final-top,fast/holm_twe,finish,fast-eco-top fast-final-lane,$(FAST_TOP_ENV) LANE_GDS=$(FAST_LANE)/final.gds,$(TOP_SDC)))
 
 # Hand-off views of the grade's routed top
-fast-views-top_KEY := $(call hash_text,$(LAYOUT_SETTINGS) $(fast-final-top_KEY))$(call hash_files,$(FLOW_FILES) $(FAST_FLOW_FILES) $(TOP_SDC))
+fast-views-top_KEY := $(call hash_text,$(LAYOUT_SETTINGS) $(fast-final-top_KEY))$(call hash_files,$(FLOW_FILES) $(TOP_SDC))
 $(FAST_TOP)/views.done.$(fast-views-top_KEY): | fast-final-top
 	@rm -f $(FAST_TOP)/views.done.*
 	$(call views_recipe,$(FAST_TOP),top_views,$(FAST_TOP_ENV),the grade's routed holm_twe)
