@@ -19,6 +19,8 @@ include tools/handoff.mk
 include tools/eco.mk
 include tools/respin.mk
 include tools/fast.mk
+include tools/spares.mk
+include tools/spares_check.mk
 
 # Sign-off checks that need only the sources, coverage included since the RTL is frozen
 .PHONY: function-lane function-top
@@ -47,17 +49,25 @@ check-floorplan: place-lane
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_floorplan.py --level twe_lane --def $(BUILD)/twe_lane/4_place.def
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_floorplan.py --cases tests/cases/floorplan
 
-# Every release rebuilt to its checksums, and release 1.3, the 1.1 GHz grade, built and signed off, the lane first
-# Releases 1.0 and 1.2 are rebuilt and compared with their GDS checksums, and release 1.1's ECO with its own
-# (make release-1.2-gds). The grade's lane is signed off first, since its top reads that run's report, then its
-# top, then the own checks on the grade's layout. A release run compares its figures with runs/signoff.csv,
-# which --record writes, so it follows this target on the same build.
+# Every release rebuilt to its checksums, and release 1.4, the spare-cell base, built and signed off, the lane first
+# Releases 1.0, 1.2 and 1.3 are rebuilt and compared with their GDS checksums, and release 1.1's ECO with its own
+# (make release-1.3-gds). The base's layouts are compared with theirs (make release-1.4-gds). The base's lane is
+# signed off first, since its top reads that run's report, then its top, then the own checks on the base. A
+# release run compares its figures with runs/signoff.csv, which --record writes, so it follows this target on
+# the same build.
 .PHONY: signoff release handoff
-signoff: release-1.2-gds
-	$(MAKE) --no-print-directory signoff-fast
+signoff: release-1.4-gds
+	$(MAKE) --no-print-directory signoff-spares
 # The release bars allow nothing open, so a level that fails them does not stop the other's run
-release: release-fast
-handoff: handoff-fast
+release: release-spares
+handoff: handoff-spares
+
+# Release 1.3's sign-off, release bars and hand-off: the 1.1 GHz grade
+.PHONY: signoff-1.3 release-1.3 handoff-1.3
+signoff-1.3: release-1.2-gds
+	$(MAKE) --no-print-directory signoff-fast
+release-1.3: release-fast
+handoff-1.3: handoff-fast
 
 # Release 1.2's sign-off, release bars and own checks: the respun lane in release 1.1's routed top
 .PHONY: signoff-1.2 release-1.2
@@ -95,7 +105,7 @@ handoff-1.0:
 # frozen top's RTL is locked and its testbench is kept as released, so their function checks stand from
 # release 1.0.
 CI_STEPS := tool-versions function-lane function-eco eco-bench place-lane equivalence-lane early-lane early-top check-floorplan \
-            early-fast-lane \
+            early-spares-lane \
             early-power-lane power-cases
 .PHONY: ci
 ci:

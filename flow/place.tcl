@@ -45,6 +45,11 @@ if {$level eq "holm_twe"} {
 
 # Place once, only to order the scan chains by location
 global_placement -density $density
+
+# Add the spare cell groups of a tapeout base before the chains are stitched
+if {[info exists ::env(TWE_SPARES)] && $::env(TWE_SPARES) ne ""} {
+    source $flow_dir/spares.tcl
+}
 source $flow_dir/scan_stitch.tcl
 
 # Buffer the ports
