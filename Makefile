@@ -178,3 +178,14 @@ fast-ir-maps:
 	 TOP_SIGNOFF=$(BUILD)/signoff/holm_twe_fast TOP_LAYOUT=$(FAST_TOP)
 	cp $(FAST)/maps/twe_lane_ir.png doc/images/twe_lane_fast_ir.png
 	cp $(FAST)/maps/holm_twe_ir.png doc/images/holm_twe_fast_ir.png
+
+# Routed pictures of release 1.4, the spare-cell base, and maps of its spare groups
+.PHONY: spares-pictures
+spares-pictures: spares-final-lane spares-final-top spares-views-lane
+	convert $(SPARES_TOP)/final.png -resize 1600x doc/images/holm_twe_spares_routed.png
+	convert $(SPARES_TOP)/final.png -resize 800x doc/images/holm_twe_spares_routed_small.png
+	convert $(SPARES_LANE)/final.png -resize 500x doc/images/twe_lane_spares_routed.png
+	$(PYTHON) scripts/spare_map.py --def $(SPARES_LANE)/final.def \
+	 --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef --width 500 --out doc/images/twe_lane_spares_map.png
+	$(PYTHON) scripts/spare_map.py --def $(SPARES_TOP)/final.def --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	 --lef $(SPARES_LANE_LEF) --width 1600 --out doc/images/holm_twe_spares_map.png
