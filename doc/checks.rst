@@ -86,6 +86,14 @@ LEF with release 1.0's byte for byte; it failed as it must on the first
 trial, whose outline was sized from the grade's netlist
 (``runs/fast_grade.rst``).
 
+Release 1.4, the spare-cell base, runs the same checks on its own layout with
+``make own-checks-spares`` (``tools/spares.mk``), into
+``build/spares/checks/``, after the floorplan and scan target check on the
+base's placed lane (``spares-check-floorplan``), and adds the spare check and
+its bad inputs (``check-spares`` and ``check-spares-cases``, described below).
+``make spares-lef-lane`` and ``make spares-lef-top`` compare the base's
+abstracts with release 1.0's lane LEF and release 1.1's top LEF byte for byte.
+
 ``scripts/lane_power.py`` (``make power-breakdown``) is no pass or fail
 check: it sums a sign-off run's power table by cause, and stops when the table
 and the netlist disagree (``runs/lane_power.rst``).
@@ -235,6 +243,33 @@ is compared with the model's. It fails when a read from an empty store takes
 more than 16 cycles or one after a held tile more than ``+READ_BOUND`` (20, the
 bound of Tile-buffer data port), and prints ``FIGURE
 lane_read_empty_store_cycles`` and ``FIGURE lane_read_after_store_cycles``.
+
+Spare cells
+-----------
+
+``scripts/check_spares.tcl`` reads a placed or routed database of the base in
+the layout tool and holds it to the spare plan (Holm-TWE specification, Spare
+cells). It fails when a group lacks a cell or has a wrong master, when a
+spare cell is unplaced, outside the core or spread beyond two abutting rows,
+when a gate input is not on its own group's tie net or a gate output has a
+load, when a gate or tie cell lacks ``dont_touch``, when a spare flop's clock
+is gated or differs from the most common clock of its eight nearest
+registers, or when the flop is not on ``scan_en`` and linked into a chain. It
+samples every row position every 0.54 um, leaving out blockages and blocks,
+and fails when one lies farther than its region's limit from the center of a
+whole group: 20 um in the lane, 30 um in the top's band and the center's
+south part (rows under the SRAMs' bottom edge) and 40 um in the north rows
+(rows over the SRAMs' top edge). A top row in neither region and outside
+every keep-out is a fault. In the top it also wants two whole groups within
+the band's first 27 um from the west end, with one flop on ``clk`` and one on
+``ring_clk``. No spare cell may overlap a blockage or stand within 1.08 um of
+a block, and a lane holds at most 36 spare flops.
+
+``tests/cases/spares/fault.tcl`` writes a copy of the routed lane or top with
+one fault, and each copy must fail: a missing NAND2, a gate without
+``dont_touch``, a floating input, a whole group removed (the distance fails),
+a spare flop out of its chain, and the ``ring_clk`` flop of the west end moved
+to ``clk``. Release 1.3's lane, which has no groups, must fail too.
 
 Checks on the ECO's layout
 --------------------------

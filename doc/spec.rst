@@ -1012,6 +1012,148 @@ Both levels keep their abstracts: the lane's LEF equals release 1.0's, which
 pins. The chip places the grade as it placed release 1.1 and takes new timing,
 power and GDS views.
 
+Spare cells
+-----------
+
+Release 1.4 is the 1.1 GHz grade laid out again as a tapeout base with spare
+cells in both levels, so that a functional fix after the base masks needs
+metal changes alone. The RTL, the testbench, the period, the budgets, the
+outlines, pins, floorplans and power grids are release 1.3's, and the levels
+are signed off as ``twe_lane_spares`` and ``holm_twe_spares`` from
+``build/spares``.
+
+A group is 13 cells in two abutting rows, 2.70 and 2.81 um long (1.49 um2 in
+all):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 64
+
+   * - cell
+     - count
+     - use
+   * - ``TIEHIx1_ASAP7_75t_L``
+     - 1
+     - constant 1 for a change, and the tie of the NAND2 and AOI22 inputs
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - constant 0 for a change, and the tie of every other input and the
+       flop's D
+   * - ``INVx2_ASAP7_75t_L``
+     - 2
+     - inversion, with the drive for a few tens of um of new wire
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - with the NOR2 pair and the inverters, any two-input function
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - as the NAND2 pair
+   * - ``AOI22x1_ASAP7_75t_L``
+     - 1
+     - an AND-OR in one stage, or a 2:1 mux with an inverter
+   * - ``OAI22x1_ASAP7_75t_L``
+     - 1
+     - an OR-AND in one stage
+   * - ``XNOR2x1_ASAP7_75t_L``
+     - 1
+     - an equality or parity bit in one cell
+   * - ``BUFx4_ASAP7_75t_L``
+     - 1
+     - drive for a long wire or a wide fan-out after a change
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 1
+     - a register, as a scan flop in a chain, the size of nearly every flop of
+       the design
+
+Every cell is LVT. LVT is the base flavor, every flop and clock buffer of the
+design is LVT, and a metal-only change can neither resize nor swap a cell, so
+the faster flavor leaves the most slack for the wire that a change adds. The
+x1 and x2 sizes are the smallest that repair uses (the thin ``xp`` cells are
+barred from the design).
+
+Every gate input is tied to its own group's tie cells, so no input floats and
+both tie cells carry a load. Outputs are left open. The gates, the tie cells
+and the two tie nets carry ``dont_touch``, so repair never uses or removes
+them. The flop does not, because a ``dont_touch`` flop stops the tree builder.
+It takes the clock of the registers around it (the most common clock among
+its eight nearest registers), straight from the clock port's net and never
+behind a clock gate, and it joins the clock tree. Its D is tied low and its
+SE is on ``scan_en``, and the chain stitcher links it into the nearest chain
+of its clock, so a later change that uses it needs no clock or chain work.
+
+Groups are added after the first global placement and before the chains are
+stitched and the tree is built (``flow/spares.tcl``, run where
+``TWE_SPARES`` is set, which every release leaves unset). Rows, regions and
+keep-outs are found by query. Each region gets the grid with the fewest
+groups whose worst Manhattan distance from a row position to a group center,
+W/2n\ :sub:`x` + H/2n\ :sub:`y`, stays 2.5 um inside its limit, to allow for
+the group's own size and the site snapping. A group is placed on two abutting
+rows at its grid point, moved by whole sites off tap cells, keep-outs and
+other groups, and fixed, so that later placement, repair and legalization
+work around it. No group stands in a channel, a macro halo, an SRAM pin
+channel or another keep-out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 12 16 24
+
+   * - region
+     - size
+     - limit
+     - grid
+     - groups
+   * - lane core
+     - 67.6 x 97.2 um
+     - 20 um
+     - 4 x 6
+     - 24 in each lane
+   * - top band, west end
+     - first 27 um
+     - 30 um
+     - --
+     - 2 (``ring_clk`` and ``clk``)
+   * - top band, the rest
+     - 764.3 x 23.8 um
+     - 30 um
+     - 25 x 1
+     - 25
+   * - center's south part
+     - 196.5 x 12.4 um
+     - 30 um
+     - 5 x 1
+     - 5
+   * - north rows
+     - 791.3 x 5.4 um
+     - 40 um
+     - 12 x 1
+     - 12
+
+The band's west end holds the ring node (on ``ring_clk``) and the register
+side of the ring, ``twe_ring_regs``, whose registers are on ``clk``. Its two
+groups stand at the centers of those two sets of registers at global
+placement, the ``ring_clk`` group beside the node with its flop on
+``ring_clk`` and the ``clk`` group beside the register side with its flop on
+``clk``, so a fix in ``twe_ring_regs`` that needs a register adds no crossing.
+Every other spare flop is on ``clk``. The north rows hold the reset gates of
+``tb_ready`` and the gates that drive the north output buffers. One group over
+each lane and one over the center would leave the north rows over the center
+about 70 um from a group, so the north rows take a grid of their own, 12
+groups at a pitch of 65.9 um. The rows between the SRAMs' top edge and the
+north strip belong to the north rows.
+
+The spares count against the cell ceilings: 312 cells in each lane, 572 in the
+top and 3,068 in the strip (272,156 routed in all, against 271,181 in release
+1.3). Spare flops are stitched like any other flop, so the stitcher balances
+them: the lane's 6,464 flops and 24 spares make five chains of 1,297 and
+1,298 flops, 2 under the limit of 1,300, and the top's seven ``clk`` chains
+hold 1,180 and 1,181 flops and its ``ring_clk`` chain 89. A lane can take at
+most 36 spare flops.
+
+Both levels keep their abstracts: the lane's LEF equals release 1.0's (``make
+spares-lef-lane``) and the top's equals release 1.1's (``make
+spares-lef-top``). The spare check (``make check-spares``) holds the routed
+layouts to this plan.
+
 Rules from a second reading
 ---------------------------
 
