@@ -81,6 +81,27 @@ holm_twe_power,setup_slack_ns,0.049263
 holm_twe_power,synth_cells,22964
 holm_twe_power,timed_endpoints,45114
 holm_twe_power,wire_length_um,837110
+holm_twe_spares,bench_distinct_tile_cycles,132
+holm_twe_spares,bench_lopsided_pair_tile_cycles,62
+holm_twe_spares,bench_lopsided_tile_cycles,57.5
+holm_twe_spares,bench_power_virus_from_ns,237
+holm_twe_spares,bench_power_virus_tile_cycles,36
+holm_twe_spares,bench_power_virus_to_ns,531
+holm_twe_spares,bench_top_lane_read_cycles,16
+holm_twe_spares,bench_uniform_tile_cycles,36
+holm_twe_spares,cell_area_um2,8201.56
+holm_twe_spares,core_area_um2,100845
+holm_twe_spares,die_area_um2,101839
+holm_twe_spares,excepted_endpoints,356
+holm_twe_spares,exceptions,10
+holm_twe_spares,hold_slack_ns,0.010511
+holm_twe_spares,max_delays_ns,0.909
+holm_twe_spares,period_ns,0.909
+holm_twe_spares,power_mw,175.656
+holm_twe_spares,setup_slack_ns,0.049756
+holm_twe_spares,synth_cells,22971
+holm_twe_spares,timed_endpoints,45202
+holm_twe_spares,wire_length_um,832696
 twe_lane,bench_distinct_tile_cycles,132
 twe_lane,bench_power_virus_from_ns,261
 twe_lane,bench_power_virus_tile_cycles,36
@@ -137,3 +158,23 @@ twe_lane_power,setup_slack_ns,0.113687
 twe_lane_power,synth_cells,17089
 twe_lane_power,timed_endpoints,26936
 twe_lane_power,wire_length_um,139463
+twe_lane_spares,bench_distinct_tile_cycles,132
+twe_lane_spares,bench_lopsided_pair_tile_cycles,62
+twe_lane_spares,bench_lopsided_tile_cycles,57.5
+twe_lane_spares,bench_power_virus_from_ns,237
+twe_lane_spares,bench_power_virus_tile_cycles,36
+twe_lane_spares,bench_power_virus_to_ns,531
+twe_lane_spares,bench_top_lane_read_cycles,16
+twe_lane_spares,bench_uniform_tile_cycles,36
+twe_lane_spares,cell_area_um2,4064.2
+twe_lane_spares,core_area_um2,6571.5
+twe_lane_spares,die_area_um2,6750.66
+twe_lane_spares,excepted_endpoints,0
+twe_lane_spares,exceptions,2
+twe_lane_spares,hold_slack_ns,0.005984
+twe_lane_spares,period_ns,0.909
+twe_lane_spares,power_mw,7.49042
+twe_lane_spares,setup_slack_ns,0.079798
+twe_lane_spares,synth_cells,17173
+twe_lane_spares,timed_endpoints,26984
+twe_lane_spares,wire_length_um,143834
