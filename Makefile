@@ -189,3 +189,11 @@ spares-pictures: spares-final-lane spares-final-top spares-views-lane
 	 --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef --width 500 --out doc/images/twe_lane_spares_map.png
 	$(PYTHON) scripts/spare_map.py --def $(SPARES_TOP)/final.def --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
 	 --lef $(SPARES_LANE_LEF) --width 1600 --out doc/images/holm_twe_spares_map.png
+
+# IR maps of release 1.4 from its sign-off runs
+.PHONY: spares-ir-maps
+spares-ir-maps:
+	$(MAKE) --no-print-directory ir-maps IR_MAPS=$(SPARES)/maps LANE_SIGNOFF=$(BUILD)/signoff/twe_lane_spares \
+	 LANE_LAYOUT=$(SPARES_LANE) TOP_SIGNOFF=$(BUILD)/signoff/holm_twe_spares TOP_LAYOUT=$(SPARES_TOP)
+	cp $(SPARES)/maps/twe_lane_ir.png doc/images/twe_lane_spares_ir.png
+	cp $(SPARES)/maps/holm_twe_ir.png doc/images/holm_twe_spares_ir.png

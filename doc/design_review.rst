@@ -485,3 +485,86 @@ The results of G1 to G3 come from the sign-off runs of ``twe_lane_fast`` and
 ``holm_twe_fast`` on the build of commit a72c982, and the fresh clone's
 ``make signoff`` (commit d95933d) and ``make release`` (commit b321476) gave
 the same, with SIGNOFF PASS on both levels (``runs/fast_grade.rst``).
+
+Review of the spare-cell base and the metal-only ECO (after release 1.3)
+------------------------------------------------------------------------
+
+Release 1.4 lays the 1.1 GHz grade out again with spare cell groups in both
+levels, as the base for metal-only changes, and release 1.5 will be the
+metal-only ECO ``ro_write_error`` on its routed top (Holm-TWE architecture,
+spare cells and a metal-only ECO). The group's 13 cells, the lane's margin of
+36 spare flops under the chain limit, the seven release checksums and the
+ECO's decode against the register map were recomputed and hold. The ECO takes
+four gates of one group (XNOR2, OAI22, inverter, NAND2). Four faults of the
+plan were fixed, and no requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 26 25 26 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - result
+   * - S1
+     - high
+     - Release 1.4's layouts had no checksum. After it lands, a change to a
+       shared flow file (the spare stage, a grade variable) lays out its lane
+       again, and release 1.5's ``[frozen]`` table, which reads the top's DEF
+       with ``twe_lane`` as one block, still passes while the eight lanes
+       streamed into its GDS no longer match the base masks.
+     - Release 1.4's lane and top GDS checksums join the seven
+       (``RELEASE_SPARES_LANE_GDS`` and ``RELEASE_SPARES_TOP_GDS``), and
+       ``make release-1.4-gds`` checks all nine before anything reads the
+       base. Release 1.5 streams release 1.4's lane GDS as built, checked by
+       its checksum.
+     - ``make signoff`` showing nine checksums OK; release 1.5's GDS stream.
+     - passed: ``make signoff`` in the fresh clone of commit 38a095a showed the nine checksums OK (base lane ``6066914c...``, top ``638476c2...``), as the step-by-step build did; release 1.5's stream is not built yet
+   * - S2
+     - medium
+     - The plan clocked every spare flop in the ring's region on
+       ``ring_clk``, but about 95 of the region's flops (``twe_ring_regs``:
+       ``held_*``, ``answer_*``, ``control``, the handshake) are on ``clk``.
+       The nearest ``clk`` spare flop would stand east of x = 32.9 um, and a
+       fix in ``twe_ring_regs`` needing a register could only use a
+       ``ring_clk`` flop, an unlisted crossing that ``crossings`` fails.
+     - Each spare flop takes the clock of the registers around it: the group
+       beside the register side has its flop on ``clk`` and the group beside
+       the ring node on ``ring_clk``.
+     - The spare check (clock of each spare flop against its eight nearest
+       registers, and one flop of each clock in the band's west end);
+       ``crossings`` of ``holm_twe_spares``.
+     - passed: spare check, ``west_ring_clk`` flop on ``ring_clk`` and ``west_clk`` flop on ``clk``, each on its neighbours' clock; ``crossings`` 7 of 7 of ``holm_twe_spares``
+   * - S3
+     - medium
+     - The north rows hold logic (the reset gates of ``tb_ready``, the gates
+       that drive ``tb_flush_ready`` and ``tb_done_*``) but got no spares. On
+       M1 to M4 alone, a fix there reaches a band group only through a 5.4 um
+       channel and down the lane, about 290 um of M3 there and back, about
+       236 ps of wire RC against about 0.47 ns inside the block for
+       ``tb_ready`` at 0.909 ns.
+     - The north rows get groups with flops on ``clk``, within 40 um of every
+       north-row position. The plan's nine groups (one over each lane and one
+       over the center) leave the rows over the center about 70 um from a
+       group, so the grid is derived from the floorplan like the others: 12
+       groups at a pitch of 65.9 um.
+     - The spare check's distance rule over the north rows.
+     - passed: spare check, north rows 36.85 um at worst of 40 (12 groups), band and center 29.78 of 30
+   * - S4
+     - low-medium
+     - "At most 36 spare flops in a lane" did not hold the 1,300-flop limit
+       per chain. The stitcher cuts the lane's flops into columns of 1,292 and
+       1,293, leaving room for 7 or 8 spare flops in each chain; a 4 by 8 grid
+       (32 groups) put 8 flops in one column and three chains at 1,301.
+     - Spare flops are inserted before the chains are stitched, so the
+       stitcher balances them, with 36 as the lane's total. The lane takes a
+       4 by 6 grid, 24 flops.
+     - The scan shift check and the floorplan and scan targets (chain
+       lengths) of the base.
+     - passed: lane chains of 1,297 and 1,298 flops (floorplan and scan targets 34 of 34), scan shift of both levels
+
+The results of S1 to S4 come from one ``make signoff`` in a fresh clone of
+commit 38a095a, with SIGNOFF PASS on ``twe_lane_spares`` and
+``holm_twe_spares`` and the own checks 11 of 11 (``runs/spares.rst``).

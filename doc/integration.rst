@@ -7,8 +7,9 @@ of 792.396 um by 128.520 um, with signals routed on M2 to M7 and its power grid
 on M8 and M9 fed from bumps directly over it. Its ports and their protocols are
 specified in Holm-TWE interface, and its structure in Holm-TWE specification.
 
-These notes describe release 1.3, the 1.1 GHz grade of release 1.1's design,
-in its own section below, and release 1.2, which the rest of the notes
+These notes describe release 1.4, the spare-cell base, and release 1.3, the
+1.1 GHz grade of release 1.1's design, in their own sections below, and
+release 1.2, which the rest of the notes
 describe where the grade's figures are not given. Release 1.2's top is
 release 1.1's routed top as it
 stands, with the functional ECO ``drain_order`` of release 1.1, and its lanes
@@ -35,6 +36,44 @@ Changes in release 1.2
 * Power: the lane draws 6.467 mW at the power virus (release 1.0: 6.680), and the strip 156.86 mW (release 1.1: 158.57). Both miss their goals of 6.0 and 153.2 mW, and release 1.2 is not signed off at them (``signoff/pending``).
 * The GDS of the lane and of the top are new (lane ``991f76a1...``, top
   ``19938abf...``); the top's layout outside the lanes is release 1.1's.
+
+Release 1.4: the spare-cell base
+--------------------------------
+
+Release 1.4 is release 1.3's design laid out again as a tapeout base with
+spare cell groups in both levels, so that a functional fix after the base
+masks needs metal changes alone. It runs at 1.1 GHz with the grade's budgets,
+and its RTL, testbench, outlines, pins, floorplans and power grids are
+release 1.3's. Releases 1.0 to 1.3 stay as released.
+
+* Same abstracts: ``twe_lane.lef`` is release 1.0's byte for byte and
+  ``holm_twe.lef`` release 1.1's, so you place the base as you placed release
+  1.3.
+* New views: both levels' GDS, Liberty at SS, TT and FF, netlists, SPEF and
+  SDC, the power-virus vectors at 909 ps on the base's netlists, and the IR
+  maps at its power. The budgets, the bound and the port drivers and loads are
+  release 1.3's.
+* Spare cells: 24 groups in each lane and 44 in the top, 3,068 cells in all.
+  Each group holds tie-high and tie-low cells, two ``INVx2``, two
+  ``NAND2x1``, two ``NOR2x1``, an ``AOI22x1``, an ``OAI22x1``, an
+  ``XNOR2x1``, a ``BUFx4`` and an ``SDFHx1``, all LVT, with every input tied
+  and the outputs open. The spare flops are on the clock tree (one on
+  ``ring_clk`` at the band's west end, the rest on ``clk``) and in the scan
+  chains, with D tied low, so the chains are longer: 1,297 and 1,298 flops in
+  the lane, 1,180 and 1,181 on ``clk`` and 89 on ``ring_clk`` in the top.
+  The spares' leakage is counted in the power figures.
+* Timing of the base's views: the lane's setup slack is +79.8 ps and its
+  hold +6.0 ps at FF, the top's +49.8 ps and +10.5 ps, and flat timing of
+  both levels +35.0 ps and +6.2 ps (sign-off runs and own checks in the fresh
+  clone of commit 38a095a).
+* Power and drop at 1.1 GHz: at the power virus the base draws 175.7 mW at
+  TT (each lane 7.49 mW, each SRAM counted at 5.5 mW), against 174.7 mW in
+  release 1.3. The lane drops 0.108% on VDD and 0.112% on VSS and the top
+  1.267% and 1.177%, which at 1.25 times gives 1.72% and 1.61% of the 3%
+  (same runs). The maps are in the hand-off.
+* The GDS are new: lane ``6066914c...``, top ``638476c2...``. A metal-only
+  change on the base must leave these lane masks as they are, and ``make
+  release-1.4-gds`` checks both against their checksums.
 
 Release 1.3: the 1.1 GHz grade
 ------------------------------

@@ -1143,7 +1143,11 @@ north strip belong to the north rows.
 
 The spares count against the cell ceilings: 312 cells in each lane, 572 in the
 top and 3,068 in the strip (272,156 routed in all, against 271,181 in release
-1.3). Spare flops are stitched like any other flop, so the stitcher balances
+1.3). Sign-off's size check counts the synthesized netlist, which holds no
+spares, at 17,167 cells in the lane and 22,877 in the top, buffers and ties
+aside, against 56,000 and 28,000 planned. With the 11 spare gates and flop of
+each group that are not a buffer or a tie added, the counts come to 17,431
+and 23,361, well under both. Spare flops are stitched like any other flop, so the stitcher balances
 them: the lane's 6,464 flops and 24 spares make five chains of 1,297 and
 1,298 flops, 2 under the limit of 1,300, and the top's seven ``clk`` chains
 hold 1,180 and 1,181 flops and its ``ring_clk`` chain 89. A lane can take at

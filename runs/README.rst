@@ -57,6 +57,12 @@ lane, 1.1 GHz grade    d95933d, fresh       sign-off          80.9       0      
 top, 1.1 GHz grade     d95933d, fresh       sign-off          42.6       0          10.4    0         0      8,064     --
 lane, 1.1 GHz grade    b321476, fresh       release           80.9       0          7.9     0         0      4,042     25,675
 top, 1.1 GHz grade     b321476, fresh       release           42.6       0          10.4    0         0      8,064     --
+lane, spare base       4790246, tree        placement         67.8       0          --      --        --     --        20,234
+top, spare base        4790246, tree        placement         27.7       0          --      --        --     --        38,251
+lane, spare base       4790246, tree        routing           69.6       0          6.2     --        0      --        --
+top, spare base        4790246, tree        routing           47.9       0          10.9    --        0      --        --
+lane, spare base       38a095a, fresh       sign-off          79.8       0          6.0     0         0      4,064     25,686
+top, spare base        38a095a, fresh       sign-off          49.8       0          10.5    0         0      8,202     --
 =====================  ===================  ================  =========  =========  ======  ========  =====  ========  ======
 
 Hold is not timed before the clock tree is built, and DRC only on a routed
@@ -75,6 +81,9 @@ view.
 Records
 -------
 
+* ``spares.rst``: release 1.4, the spare-cell base: the placed trial of both
+  levels against release 1.3, the spare check and its bad inputs, and the
+  sign-off, release and hand-off of the base from one fresh clone.
 * ``fast_grade.rst``: release 1.3, the 1.1 GHz grade: its first trial at 909
   ps, the lane's outline kept, and the sign-off runs of both levels.
 * ``first_synthesis.rst``: the first synthesis of both levels, the lane's FIFO

@@ -105,3 +105,56 @@ clock. A chain is judged by its links next to the spare flop, and each whole
 chain is left to the finishing stage's trace and the scan shift check. The
 check does not prove that the tie nets load nothing outside their group, or
 that the flop carries no ``dont_touch``.
+
+Sign-off in a fresh clone
+-------------------------
+
+One ``make signoff`` ran in a fresh clone of commit 38a095a with an empty
+``build/`` (09:20 to 10:53 UTC, 93 minutes, four threads). It rebuilt
+releases 1.0 to 1.3 and the base and checked all nine checksums:
+
+.. code-block:: text
+
+   build/fast/twe_lane/final.gds: OK
+   build/fast/holm_twe/final.gds: OK
+   spares: the base lane's LEF equals release 1.0's
+   spares: the base top's LEF equals release 1.1's
+   build/spares/twe_lane/final.gds: OK
+   build/spares/holm_twe/final.gds: OK
+   spares: nine release layouts equal their checksums
+   SIGNOFF PASS twe_lane_spares: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS holm_twe_spares: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The base's GDS are those of the step-by-step build (lane ``6066914c...``,
+top ``638476c2...``). The floorplan and scan targets of the base's placed lane
+passed 34 of 34, and the own checks 11 of 11:
+
+.. code-block:: text
+
+   slvt: PASS, SLVT share 1.90% of 272156 cells (at most 35%)
+   ir: PASS, worst rail 1.7179% at 1.25 times the power virus's power (at most 3%)
+   flat: PASS, func mode at SS setup +35.0 ps, hold +21.9 ps, skew clk 34.9 ps, ring_clk 1.2 ps
+   flat: PASS, func mode at FF setup +200.2 ps, hold +6.2 ps, skew clk 31.9 ps, ring_clk 1.3 ps
+   spares: PASS, 24 groups, 24 flops (clk 24), worst distance lane 16.77 of 20 um
+   spares: PASS, 44 groups, 44 flops (clk 43, ring_clk 1), worst distance south 29.78 of 30 um, north 36.85 of 40 um
+
+==============================  ==============  ==============  ==============  ==============
+sign-off figure                 base lane       release 1.3     base top        release 1.3
+                                                lane                            top
+==============================  ==============  ==============  ==============  ==============
+setup at SS, ``func``           +79.8           +80.9           +49.8           +42.6
+hold at FF                      +6.0            +7.9            +10.5           +10.4
+setup at SS, ``shift``          --              --              +63.8           +68.2
+power at the power virus, mW    7.490           7.483           175.66          174.71
+IR drop VDD / VSS, %            0.108 / 0.112   0.109 / 0.116   1.267 / 1.177   1.272 / 1.126
+cell area, um2                  4,064           4,042           8,202           8,064
+routed cells                    25,686          25,675          66,668          65,781
+==============================  ==============  ==============  ==============  ==============
+
+The lane's hold of +6.0 ps at FF is a flop-to-flop path inside the lane
+(``u_select.select_colors[207]`` to ``u_equality.equality_samples[272]``) that
+the flow repaired to its margin of 6 ps. Flat timing reads it +6.2 ps. The
+worst flat setup, +35.0 ps, is in the top, as in release 1.3. The band's
+north-west corner is 29.78 um from the ``ring_clk`` group, 0.22 um inside the
+30 um limit, because that group stands at the center of the ring node's
+registers and no other group is nearer.
