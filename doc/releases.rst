@@ -1,16 +1,69 @@
 Holm-TWE releases
 =================
 
-Holm-TWE has four releases, and every one of them is kept in the tree.
+Holm-TWE has five releases, and every one of them is kept in the tree.
 Release 1.0 is the strip of eight hardened lanes and the top at 1.0 GHz.
 Release 1.1 is the functional ECO ``drain_order`` on release 1.0's routed
 top, which makes the drain serve the oldest tile first. Release 1.2 keeps
 release 1.1's routed top and respins the lane for power, and it is not signed
 off because it misses its power goals. Release 1.3 is a 1.1 GHz grade of
-release 1.1's design for the GPU's faster bin. Every figure here names the
-run, command or record that it comes from, and the records are in ``runs/``.
-The targets and results of release 1.3, the newest release, are in the
-README.
+release 1.1's design for the GPU's faster bin, and release 1.4 lays that grade
+out again with spare cells in both levels, as the base for metal-only
+changes. Every figure here names the run, command or record that it comes
+from, and the records are in ``runs/``. The targets and results of release
+1.4, the newest release, are in the README.
+
+Release 1.4, the spare-cell base
+--------------------------------
+
+Release 1.4 is signed off. In one ``make signoff`` in a fresh clone of commit
+38a095a with an empty ``build/`` (93 minutes), releases 1.0 to 1.3 rebuilt to
+their seven GDS checksums and the base to its two, and ``twe_lane_spares``
+(28 checks) and ``holm_twe_spares`` (30 checks) gave SIGNOFF PASS. The
+floorplan and scan targets of the base's lane passed 34 of 34 and the own
+checks 11 of 11, the spare check and its bad inputs included. On that build at
+commit 8b476aa, which adds the runs' recorded figures, ``make release`` gave
+SIGNOFF PASS with the release bars on both levels (lane 29 checks,
+top 31, ``record`` included in each), and ``make handoff`` delivered release 1.4 with 28 files and a
+manifest that names no open item. Release 1.4 is commit 8b476aa, and its GDS
+are byte for byte those of the step-by-step build.
+
+The base is release 1.3's design: its synthesized netlists, budgets, outlines,
+pins, floorplans and power grids, laid out by the release's own stages with
+``TWE_SPARES=1``, which adds 24 spare groups in each lane and 44 in the top
+after the first global placement (Holm-TWE specification, Spare cells, and
+``tools/spares.mk``). The lane's LEF equals release 1.0's and the top's
+release 1.1's (``make spares-lef-lane``, ``make spares-lef-top``). The
+sign-off configurations are ``signoff/twe_lane_spares.toml`` and
+``signoff/holm_twe_spares.toml``, with ``[frozen]`` tables that start at
+release 1.3's routed DEFs. The placed trial gave no cause to change the
+layout (``runs/spares.rst``).
+
+The nine release checksums, which ``make release-1.4-gds`` checks:
+
+=============  ====================================================================
+layout         SHA-256 of the GDS
+=============  ====================================================================
+1.0 lane       ``f0b24cb46433468ce6d7d85b89e67a5b44894861da354866d50710c58c29be4e``
+1.0 top        ``c544bb0fcfb36bce4c0bbd4bd45b2278f510bd276eefab38408177379e9dd5c7``
+1.1 top (ECO)  ``d6586aca9e60abc94fd82369796e534c3c47e0b31805029e4b28ee1d3a266199``
+1.2 lane       ``991f76a172a32d4159beb7e5f94fc5f0c19ec834d5b1702d2f3ce74e94542b91``
+1.2 top        ``19938abf75a967c95588f45e75c00651c277c618057da832f7cc8c0f84f2b588``
+1.3 lane       ``79e35675aca967a850802e3ca6b7cb06e1ef4ab398cd17b7d3bcfaa5888afc1f``
+1.3 top        ``5aa7d9864b18fc15630806f5e3ef28499a4cb01e85f2a97adfc116dfe553e96f``
+1.4 lane       ``6066914c2239b7bd943838221b79b6db3ea2a6adfe63a63a712b277c4f8661a1``
+1.4 top        ``638476c26da3c85ce4ef48dccd7781637646b10ec5a96bfafcf0953775405c72``
+=============  ====================================================================
+
+The hand-off in ``build/handoff/`` holds both levels' GDS, LEF, Liberty at SS,
+TT and FF, the routed Verilog netlist, the SPEF of each corner, the SDC of
+``func`` and ``shift`` (read with ``TWE_GRADE=fast``), the IR map of each
+level's sign-off run, and the power-virus vectors written on the base's
+netlists at 909 ps (window 237 to 531 ns). ``make spares-pictures`` draws the
+routed levels and the spare maps, and ``make spares-ir-maps`` the IR maps.
+
+Known limits of release 1.4 are listed in the README. Its weaknesses beside
+those are release 1.3's below, which stand for the base too.
 
 Release 1.3, the 1.1 GHz grade
 ------------------------------

@@ -158,3 +158,22 @@ worst flat setup, +35.0 ps, is in the top, as in release 1.3. The band's
 north-west corner is 29.78 um from the ``ring_clk`` group, 0.22 um inside the
 30 um limit, because that group stands at the center of the ring node's
 registers and no other group is nearer.
+
+Release and hand-off
+--------------------
+
+On the same build at commit 8b476aa, which adds the figures that the sign-off
+runs recorded in ``runs/signoff.csv``, ``make release`` (11:45 to 12:46 UTC)
+and ``make handoff`` (11:45 to 11:46 UTC, beside it) passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS twe_lane_spares: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS holm_twe_spares: 31 passed; not applicable: antenna, rebuilt, faults
+   handoff: PASS, 28 files in build/handoff/MANIFEST.txt, commit 8b476aa07d42ab2759e6359f1d716ddf0aad5cde
+
+The manifest names no open item. The hand-off's lane LEF equals release
+1.0's and its top LEF release 1.1's (``cmp`` on that build), and its GDS
+carry the base's checksums. Continuous integration passed 12 of 12 steps in
+901 s in a fresh clone of commit 62af5cf with an empty ``HOME``, beside the
+sign-off run.
