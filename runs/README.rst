@@ -63,6 +63,8 @@ lane, spare base       4790246, tree        routing           69.6       0      
 top, spare base        4790246, tree        routing           47.9       0          10.9    --        0      --        --
 lane, spare base       38a095a, fresh       sign-off          79.8       0          6.0     0         0      4,064     25,686
 top, spare base        38a095a, fresh       sign-off          49.8       0          10.5    0         0      8,202     --
+lane, spare base       8b476aa, fresh       release           79.8       0          6.0     0         0      4,064     25,686
+top, spare base        8b476aa, fresh       release           49.8       0          10.5    0         0      8,202     --
 =====================  ===================  ================  =========  =========  ======  ========  =====  ========  ======
 
 Hold is not timed before the clock tree is built, and DRC only on a routed
