@@ -186,7 +186,8 @@ so you need no phase relation between the two clocks or between a reset and its
 clock. The tile-buffer and AXI ports belong to the ``clk`` domain, the ring
 ports to ``ring_clk``. When a reset falls, the readies and valids of its ports
 fall at once, and no transfer is taken while it is low. Holm-TWE interface,
-Resets, gives the first edge at which each port works again.
+Resets, gives the first edge at which each port works again. ``ring_clk`` may
+stop while ``ring_rst_n`` is held low.
 
 Tile buffer
 -----------
@@ -226,8 +227,7 @@ Register ring
 The ring is a daisy chain of valid and data without ready, clocked by
 ``ring_clk``. Connect ``ring_in_*`` to the previous node's output and
 ``ring_out_*`` to the next node's input, and address this node by its hop
-count. A packet that passes the node leaves it 2 ``ring_clk`` cycles after it
-came in.
+count.
 
 Your ring master must follow these rules:
 

@@ -138,21 +138,25 @@ and ``tb_data`` until accepted. ``tb_ready[k]`` does not depend on
 
 * ``tb_ready[k]`` is low in the cycle after the edge that accepts beat 15 of a
   tile, so two tiles of one lane are at least one idle cycle apart.
-* When the drain grants each color word within 6 edges of the edge at which
-  its ``out_push`` was sampled, a lane whose word store is empty accepts the 16
-  beats of a tile with one color per pixel at 16 consecutive edges. The top's
-  drain grants within 6 edges when no other lane holds it.
-* When words of the tile before are still in the store, the same tile can see
-  ``tb_ready[k]`` low for up to 4 cycles in all, before beats 1 to 5 and 9, as the
-  reservation counts the held words. With the same drain it is read in at most
-  20 cycles. A tile with one color per pixel or an all-distinct tile before it
-  leaves no such stall. These figures hold for the lane of release 1.0 and were
-  measured by the lane read check (``make check-lane-read``) over 8 tiles of
-  each kind before and drain round trips of 2 to 6 edges.
+* At ``LANE_FIFO_DEPTH`` 3, when the drain grants each color word within 6
+  edges of the edge at which its ``out_push`` was sampled, a lane whose word
+  store is empty accepts the 16 beats of a tile with one color per pixel at 16
+  consecutive edges. The top's drain grants within 6 edges when no other lane
+  holds it.
+* At ``LANE_FIFO_DEPTH`` 3 and with the same drain, a tile with one color per
+  pixel that follows a tile whose words are still in the store is slower. Its
+  beat 0 waits while the store holds words of the tile before, and from beat 0
+  it sees ``tb_ready[k]`` low for up to 4 cycles in all, as the reservation
+  counts the held words, and is read in at most 20 cycles. A tile with one
+  color per pixel or an all-distinct tile before it leaves no such stall.
+* A lane takes beat 15 of a tile, and its words of that tile leave, only after
+  the other lane of its pair (lanes 2j and 2j+1) has delivered the tile before,
+  so the tile buffer must not hold one lane of a pair back until the other has
+  taken its next tile.
 * The latency from the edge that accepts a beat to the first edge at which the
   lane's ``out_push`` (see the lane) is sampled high for the word that the
-  beat's last color completes is at most 7 cycles. This holds in every FIFO and
-  drain state, because an accepted beat never waits. The flush word of a tile
+  beat completes is at most 7 cycles. This holds in every FIFO and drain
+  state, because an accepted beat never waits. The flush word of a tile
   counts from beat 15.
 
 Tile-buffer command port
@@ -187,9 +191,9 @@ In a stream of equal tiles in which one or two lanes are all-distinct and the
 others have one color per pixel, the drain serves the oldest tile first from
 release 1.1, and the dense lane's own credit loop sets the rate. One
 all-distinct lane of 48-row tiles gives at most 58 cycles a tile (55.00 for
-lane 0, 57.50 for lane 3, 55.25 for lane 7), and lanes 0 and 7 with 60-row
-tiles at most 63 (62). With lanes 0 to 3 all-distinct, the stream keeps one
-row a cycle (84 cycles). The testbench run ``test=lopsided_stream`` measures
+lane 0, 57.50 for lane 3, 55.25 for lane 7), and any two all-distinct lanes
+with 60-row tiles at most 65 (lanes 0 and 7: 62). With lanes 0 to 3
+all-distinct, the stream keeps one row a cycle (84 cycles). The testbench run ``test=lopsided_stream`` measures
 these streams and fails above those bounds.
 
 Release 1.0 served the next tile's lanes before the dense lane's last words,
@@ -249,15 +253,16 @@ header bits     field
 
 A request with a hop count of 0 is for this node, which takes it off the ring.
 A request with another hop count leaves with the count minus 1. A response is
-passed on unchanged. A packet that passes goes out 2 ``ring_clk`` cycles after
-it came in, flit by flit.
+passed on unchanged. A flit of a passing packet that this node samples at
+``ring_clk`` edge e is sampled by the next node at edge e+2.
 
 The node answers its own request with a response packet with hop count 0 and
 the same address. For a read, the data flits hold the register's value. For a
 write, they hold the written value. The kind is 3 (error) for an address
-outside the map and while ``clk`` is in reset (see Resets), else 2. The answer
-leaves at least 2 cycles after the request's last flit and, while ``clk`` runs
-at 1 GHz, at most 12 ``ring_clk`` cycles after it.
+outside the map and while ``clk`` is in reset (see Resets), else 2. An error
+answer to a read carries 0. The answer leaves at least 2 cycles after the
+request's last flit and, while ``clk`` runs at 1 GHz, at most 12 ``ring_clk``
+cycles after it.
 
 The ring master must keep at most one request in flight on the whole ring, and
 waits for its response before it sends the next packet of any kind. A node has
@@ -276,7 +281,8 @@ addr     name             access  reset        content
 0x01     CONTROL          RW      0x00000003   bits 3:0 AWCACHE, 6:4 AWPROT, 11:8 AWQOS, others 0
 0x02     STATUS           RO/W1C  0x00000000   bit 0 busy (RO), bit 1 write error (write 1 to
                                                clear, which also clears ERROR_ADDR_*)
-0x03     ERROR_ADDR_LO    RO      0x00000000   bits 31:0 of the first failing tile's address
+0x03     ERROR_ADDR_LO    RO      0x00000000   bits 31:0 of the first failing tile's block
+                                               address, bits 5:0 reading 0
 0x04     ERROR_ADDR_HI    RO      0x00000000   bits 7:0 hold address bits 39:32
 0x05     TILE_COUNT       RO      0x00000000   tiles finished (``tb_done_valid`` pulses)
 0x06     ROW_COUNT        RO      0x00000000   sum of ``tb_done_rows`` over finished tiles
@@ -310,9 +316,10 @@ its own domain.
   the first one after ``rst_n`` rises, which is edge 1. A request whose header
   is sampled after ``rst_n`` falls and no later than edge 1 is answered with
   error, and its last flit is sampled at edge 3 at the latest. A request whose
-  header is sampled at edge 2 or later is served. When ``rst_n`` rises within
-  the setup and hold window of a ``ring_clk`` edge, that edge may or may not
-  count as edge 1. A write that is answered with error changes no register.
+  header is sampled at edge 2 or later is served. A request whose header is
+  sampled before ``rst_n`` falls is answered with either kind, and OK only if
+  it was served before the reset. When ``rst_n`` rises within the setup and
+  hold window of a ``ring_clk`` edge, that edge may or may not count as edge 1. A write that is answered with error changes no register.
 
 ``ring_rst_n`` alone:
   The ring node is cleared and ``ring_out_valid`` falls at once. A packet in
@@ -321,10 +328,13 @@ its own domain.
   that the reset cut off is either done completely or not at all.
 
 After ``ring_rst_n`` rises, the node takes every flit from the second
-``ring_clk`` edge on, and a flit sampled at the first edge is lost. After
-``rst_n`` rises, the valid/ready ports raise their readies within a few cycles
-(``tb_ready`` at the fifth edge at the earliest), and a transfer is taken at the
-first edge at which both valid and ready are sampled high, as at any time.
+``ring_clk`` edge on, and a flit sampled at the first edge is lost. Number the
+``clk`` edges from the first one after ``rst_n`` rises, which is edge 1.
+``axi_bready`` is sampled high from edge 3, ``tb_flush_ready`` from edge 4 and
+``tb_ready`` from edge 5, and a transfer is taken at the first edge at which
+both valid and ready are sampled high, as at any time. When ``rst_n`` rises
+within the setup and hold window of a ``clk`` edge, that edge may or may not
+count as edge 1.
 
 Twe lane ``twe_lane``
 ---------------------

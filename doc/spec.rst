@@ -207,7 +207,8 @@ round trip of 6 edges showed that depth 3 is also the only depth that meets it:
 =====  ======  =====  ===========  ==========================
 depth  cells   flops  area (um2)   uniform tile, idle drain
 =====  ======  =====  ===========  ==========================
-1      15,730  5,438  2,500.5      18 cycles, fails
+1      15,730  5,438  2,500.5      22 cycles at a round trip
+                                   of 6 edges, fails
 2      16,087  5,950  2,677.2      19 cycles at a round trip
                                    of 6 edges, fails
 3      17,089  6,464  2,891.3      16 cycles
@@ -545,10 +546,13 @@ Its output passes one more two-flop synchronizer in the node, and the node
 decides on a request at the edge after the request's last flit. While the
 node's view of the ``clk`` reset is low, it answers its own requests with an
 error. The register side serves no request after a ``clk`` reset until the
-node's view of the reset has been seen low, so a request that the node raised
-before it saw the reset is answered with an error and is never served as
-well. A write answered with an error changes no register. Together this gives
-the error window that Holm-TWE interface, Resets, states edge by edge.
+node's view of the reset has been seen low. A request that the node raised
+before it saw the reset is therefore answered OK if the register side's
+acknowledge reached the node first, and with an error otherwise, and it is
+never served after the reset. A request served just before the reset can
+still get an error. A write answered with an error changes no register.
+Together this gives the error window that Holm-TWE interface, Resets, states
+edge by edge.
 
 A request that is held across a reset of either side is ignored until the other
 side drops it, and it is never performed twice. A reset of ``ring_clk`` alone

@@ -102,9 +102,9 @@ checks:
 
 The ring peer checks that an answer has hop count 0 and the request's address,
 leaves 2 to 12 ``ring_clk`` cycles after the request's last flit, holds the
-written value for a write, and that a passing packet leaves 2 cycles after it
-came in, flit by flit, with its hop count decremented for a request and
-unchanged for a response.
+written value for a write, and that each flit of a passing packet comes out
+to be sampled two ``ring_clk`` edges after the node sampled it, with the hop
+count decremented for a request and unchanged for a response.
 
 In the tables of runs, the findings column names the rows of Holm-TWE design
 review that a run covers.
@@ -422,9 +422,6 @@ reading given here.
   sampled at the second ``ring_clk`` edge after the release, and the
   tile-buffer models offer a beat and a command to be sampled at the second
   ``clk`` edge after ``rst_n`` rises.
-* A ring request whose header is sampled before ``rst_n`` falls gets an
-  answer of either kind within the 12 cycles, and a read answered OK holds
-  CONTROL's value before or after the reset.
 * A write answered with error changes no register.
 * A ring reset may cut a write of CONTROL at any step, and whether the write
   is then done depends on where the two clocks stand. So the testbench
@@ -433,12 +430,8 @@ reading given here.
 * A CONTROL write applies to every AW that first goes valid more than 4
   ``clk`` cycles after the answer's header left the node. Until then an AW may
   carry the old or the new value.
-* ``axi_bready`` must be high from the eighth ``clk`` edge after ``rst_n``
-  rises.
 * A flush command's address bits 5:0 are ignored, so the random run with
   seed 2 sets them and expects aligned AW addresses.
-* A latency is measured for every word from the beat that completes it, even
-  when an earlier color of that beat completes the word.
 * The lane's store holds at most 5 words (``LANE_FIFO_DEPTH`` of 3 and two
   output registers), so more than 5 words pushed and not popped fail.
 * The 16-cycle read of a lane is checked with each mask word granted 1 to 6
