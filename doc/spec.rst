@@ -465,14 +465,17 @@ Register ring
 ``twe_ring_node`` runs on ``ring_clk`` at the west end of the band. It passes
 packets for other nodes with a fixed latency and takes its own requests off the
 ring, as Holm-TWE interface, Register ring, describes. For its own request it
-raises a request to ``twe_ring_regs`` on ``clk``, with the write flag, address
-and write data held stable, and waits for the acknowledge with the read data
-and status. Request and acknowledge cross through ``twe_sync``. On the first
-cycle of the synchronized request, ``twe_ring_regs`` captures the held request
-word into ``clk`` registers and decodes only that copy, so the crossing of the
-held word is a plain capture from flop to flop. The held buses need no
-synchronizer, because they are stable while the synchronized control moves, and
-their paths are bounded to 1.0 ns.
+raises a request to ``twe_ring_regs`` on ``clk`` and waits for the acknowledge.
+Request and acknowledge cross through ``twe_sync``. The node writes the write
+flag, address and write data at the edge that raises the request, and
+``twe_ring_regs`` writes the read data and status at the edge that raises the
+acknowledge. Each side holds its words until the handshake ends. On the first
+cycle of the synchronized request, ``twe_ring_regs`` captures the request word
+into ``clk`` registers and decodes only that copy. The words need no
+synchronizer, because every crossing path is bounded to one ``clk`` period,
+which is less than the two-edge latency of the synchronizer that the request
+or acknowledge passes, so a word has settled before the other side samples
+it.
 
 A node has no slot for an answer between the packets it passes. The ring master
 therefore keeps one request in flight on the whole ring and waits for its
@@ -830,8 +833,9 @@ clock slew at sign-off              24.8 ps at TT, against 60 ps
 
 ``ring_clk`` runs at 100 MHz, asynchronous to ``clk``, and clocks only the ring
 node and its synchronizers at the west end of the band. Every crossing between
-the two clocks passes a ``twe_sync`` or is a bus held stable under a
-synchronized handshake, and every crossing path is bounded to 1.0 ns. Neither
+the two clocks passes a ``twe_sync`` or is a bus qualified by a synchronized
+handshake (see Register ring), and every crossing path is bounded to one
+``clk`` period. Neither
 clock is divided inside the design.
 
 In ``shift`` mode both clocks run at 100 MHz with ``scan_en`` = 1, and every

@@ -190,9 +190,9 @@ reason = "the request and acknowledge of the register handshake, and the node's 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.request_data", "u_ring_node.request_write", "u_ring_node.request_address"]
-reason = "the request words are held from before the request rises until the acknowledge returns"
+reason = "the node writes the request words at the edge that raises the request and holds them until the handshake ends, and the path is bounded to one clk period, which is less than the two-edge latency of the request synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_regs.answer_data", "u_ring_regs.answer_error"]
-reason = "the answer words are held from before the acknowledge rises until the request falls"
+reason = "the register side writes the answer words at the edge that raises the acknowledge and holds them until the handshake ends, and the path is bounded to one clk period, which is less than the two-edge latency of the acknowledge synchronizer"
