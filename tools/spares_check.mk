@@ -6,13 +6,14 @@ SPARES_CASES := $(SPARES_CHECK)/cases
 # One check session: database, level
 spares_check = DB=$(1) LEVEL=$(2) $(LAYPNR) -exit -threads $(THREADS) scripts/check_spares.tcl
 
-# The routed lane and top of the base
+# The routed lane and top of the base, or the top of an ECO on it
 # The rules read the layouts as they are and never build them.
+SPARES_CHECK_TOP ?= $(SPARES_TOP)
 .PHONY: check-spares check-spares-cases
 check-spares:
 	@mkdir -p $(SPARES_CHECK)
 	@failed=0; \
-	 for pair in twe_lane:$(SPARES_LANE) holm_twe:$(SPARES_TOP); do \
+	 for pair in twe_lane:$(SPARES_LANE) holm_twe:$(SPARES_CHECK_TOP); do \
 	   level=$${pair%%:*}; \
 	   database=$${pair#*:}/final.odb; \
 	   log=$(SPARES_CHECK)/$$level.log; \
