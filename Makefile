@@ -21,6 +21,7 @@ include tools/respin.mk
 include tools/fast.mk
 include tools/spares.mk
 include tools/spares_check.mk
+include tools/axi_wvalid.mk
 
 # Sign-off checks that need only the sources, coverage included since the RTL is frozen
 .PHONY: function-lane function-top
@@ -49,18 +50,26 @@ check-floorplan: place-lane
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_floorplan.py --level twe_lane --def $(BUILD)/twe_lane/4_place.def
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_floorplan.py --cases tests/cases/floorplan
 
-# Every release rebuilt to its checksums, and release 1.4, the spare-cell base, built and signed off, the lane first
+# Every release rebuilt to its checksums, and release 1.5, the metal-only ECO on the spare-cell base, built and
+# signed off, the lane first
 # Releases 1.0, 1.2 and 1.3 are rebuilt and compared with their GDS checksums, and release 1.1's ECO with its own
-# (make release-1.3-gds). The base's layouts are compared with theirs (make release-1.4-gds). The base's lane is
-# signed off first, since its top reads that run's report, then its top, then the own checks on the base. A
-# release run compares its figures with runs/signoff.csv, which --record writes, so it follows this target on
-# the same build.
+# (make release-1.3-gds). The base's layouts are compared with theirs (make release-1.4-gds) before the ECO reads
+# them. The base's lane is signed off first, since the top reads that run's report, then the ECO's top, then the
+# own checks on both. A release run compares its figures with runs/signoff.csv, which --record writes, so it
+# follows this target on the same build.
 .PHONY: signoff release handoff
 signoff: release-1.4-gds
-	$(MAKE) --no-print-directory signoff-spares
+	$(MAKE) --no-print-directory signoff-axi
 # The release bars allow nothing open, so a level that fails them does not stop the other's run
-release: release-spares
-handoff: handoff-spares
+release: release-axi
+handoff: handoff-axi
+
+# Release 1.4's sign-off, release bars and hand-off: the spare-cell base
+.PHONY: signoff-1.4 release-1.4 handoff-1.4
+signoff-1.4: release-1.4-gds
+	$(MAKE) --no-print-directory signoff-spares
+release-1.4: release-spares
+handoff-1.4: handoff-spares
 
 # Release 1.3's sign-off, release bars and hand-off: the 1.1 GHz grade
 .PHONY: signoff-1.3 release-1.3 handoff-1.3
@@ -101,10 +110,10 @@ handoff-1.0:
 	$(MAKE) --no-print-directory handoff-views
 
 # Continuous integration: every step runs, and the summary counts them
-# The top's function is checked on the ECO's patched copy, which also shows that both patches apply. The
-# frozen top's RTL is locked and its testbench is kept as released, so their function checks stand from
-# release 1.0.
-CI_STEPS := tool-versions function-lane function-eco eco-bench place-lane equivalence-lane early-lane early-top check-floorplan \
+# The top's function is checked on the copy with every patch, which also shows that they apply, and the newest
+# testbench must fail on the base's RTL. The frozen top's RTL is locked and its testbench is kept as released,
+# so their function checks stand from release 1.0.
+CI_STEPS := tool-versions function-lane function-axi axi-bench axi-bench-base place-lane equivalence-lane early-lane early-top check-floorplan \
             early-spares-lane \
             early-power-lane power-cases
 .PHONY: ci

@@ -440,8 +440,8 @@ cycle on W with the late AXI inputs kept off long paths:
        W register. The row arrives a cycle after the read and goes into a
        buffer of three clock-gated rows.
    * - W register
-     - The oldest row moves into the W register when W is free or accepted.
-       The first row of a burst waits until its AW has been accepted.
+     - The oldest row moves into the W register when W is free or accepted,
+       whether or not its burst's AW has been accepted.
        ``axi_wready`` steers only this move and the counts formed ahead of it.
        Three rows cover the SRAM read and the buffer write before a move frees
        a place, which keeps W at one row per cycle.
@@ -1165,6 +1165,40 @@ Both levels keep their abstracts: the lane's LEF equals release 1.0's (``make
 spares-lef-lane``) and the top's equals release 1.1's (``make
 spares-lef-top``). The spare check (``make check-spares``) holds the routed
 layouts to this plan.
+
+W ahead of AW (release 1.5)
+---------------------------
+
+Release 1.5 mends the AXI writer of release 1.4 by a metal-only ECO on its
+routed top. Up to release 1.4 the W register took the first row of a burst
+only once that burst's AW had been accepted. An AXI4 slave may hold AWREADY
+low until it has seen WVALID (AMBA AXI and ACE Protocol Specification, section
+A3.3.1), and with such a slave the writer hung. The writer now moves the oldest
+row into the W register whenever W is free or accepted (see AXI writer), and
+the AW credit counter and the burst-first marks, which only that rule read,
+are gone from the RTL (``eco/axi_wvalid/rtl.patch`` on release 1.3's patched
+sources).
+
+In the base's routed netlist the rule is one gate, ``_28776_``, an AO32 whose
+output is the inverse of the pop condition. Its A product takes the head row's
+first mark on A1 and the zero credit on A2 and A3, and its B product the empty
+buffer count. The ECO moves A1 onto the tie-low net of a spare group, so the
+output is high exactly when the buffer is empty. The ECO stage
+(``eco/axi_wvalid/eco.tcl``) finds the gate by query as the only one with an
+input from the first marks alone, one from the credit alone and one from the
+buffer count alone, and stops if it is not an AO32 with the first mark in its A
+product. It takes the nearest spare tie-low cell, routes the two changed nets
+again, and gives the tie up for the next nearest when the new wire leaves M1 to
+M4. No cell is added, moved or resized, and the fill stays as it was. The
+credit counter, the first marks and their gates stay in place and still switch,
+but nothing at the ports reads them, so the routed netlist is still equal to
+the resynthesized patched RTL.
+
+The top is signed off as ``holm_twe_axi_wvalid``, with release 1.4's routed top
+as the ``[frozen]`` start. Every cell and fill cell, the ports, pins, pin order
+and outline, and every shape on V0 and from V4 up are kept. The lane is release
+1.4's, checked by its GDS checksum, and the top's LEF equals the base's
+(``make axi-lef``).
 
 Rules from a second reading
 ---------------------------

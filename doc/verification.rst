@@ -75,7 +75,8 @@ The testbench holds the design once as ``dut``. Its models are:
   valid and data until accepted, drives random data while valid is low, and
   resets with ``rst_n`` by abandoning partly sent tiles and queued commands,
 * an L2 slave with random ``axi_awready`` and ``axi_wready``, write responses in
-  order after a random delay (long ones included), random ``axi_bid``, error
+  order after a random delay (long ones included) and only after both the
+  burst's AW and its last W beat, random ``axi_bid``, error
   responses where a test plans them, and a port reset with ``rst_n``,
 * a ring peer that keeps one request in flight, asserts that rule, and checks
   every packet that leaves the node.
@@ -86,11 +87,13 @@ checks:
 
 * every W beat against the expected block row, and every AW against the
   burst plan (address, length, at most 16 beats, no 4 KB crossing, address
-  order, tiles in command order), with no AW before its tile's command,
+  order, tiles in command order), with no AW and no W beat before its tile's
+  command,
 * AXI rules: a valid held until ready with a stable payload, ``axi_awid`` 0,
   ``axi_awsize`` 6, ``axi_awburst`` 1, ``axi_awlock`` 0, ``axi_wstrb`` all
-  ones, ``axi_wlast`` on the last beat only, no first W beat before its AW is
-  accepted, at most 16 bursts outstanding, ``axi_bready`` high out of reset,
+  ones, W bursts in AW order with ``axi_wlast`` where the AW's length puts it
+  (beats that come before their AW are held and checked when it is
+  accepted), at most 16 bursts outstanding, ``axi_bready`` high out of reset,
 * AWCACHE, AWPROT and AWQOS against CONTROL when each AW first goes valid,
 * ``tb_done_valid`` in command order, only after the tile's last write
   response edge, with ``tb_done_rows`` and ``tb_done_error``,
@@ -146,7 +149,11 @@ review that a run covers.
        ``tb_done_error``, STATUS bit 1, ERROR_ADDR_LO and ERROR_ADDR_HI of the
        first failing tile, ERROR_COUNT, that writing 0 or 1 to STATUS changes
        nothing, and that writing 2 clears the bit and the address, after which
-       a later failing tile is recorded.
+       a later failing tile is recorded. From release 1.5 the run ends with
+       a slave that raises ``axi_awready`` only after it has seen
+       ``axi_wvalid`` (0 and 6 cycles after), for one tile with one color per
+       pixel at 0x1000 and for three at 0x1000, 0x1900 and 0x2200, each to be
+       done by edge 36 (k + 3).
      - R9
    * - ``test=power_virus``
      - The power workload (see Power virus), 16 tiles. Prints ``FIGURE
