@@ -189,7 +189,7 @@
      done_next = epoch_first;
      shadow_tiles = 0;
      shadow_rows = 0;
-@@ -1267,6 +1370,95 @@
+@@ -1267,6 +1370,100 @@
      expect_counters(1'b0);
    endtask
  
@@ -277,6 +277,11 @@
 +    note("AWREADY only 6 cycles after WVALID: three tiles at 0000001000, 0000001900 and 0000002200");
 +    awready_wait = 6;
 +    wvalid_first_case("AWREADY 6 cycles after WVALID, three tiles", addresses);
++
++    // And 24 cycles after, so that W runs more than a burst ahead and the next tile starts behind held AWs
++    note("AWREADY only 24 cycles after WVALID: three tiles at 0000001000, 0000001900 and 0000002200");
++    awready_wait = 24;
++    wvalid_first_case("AWREADY 24 cycles after WVALID, three tiles", addresses);
 +    awready_wait = 0;
 +    awready_after_wvalid = 1'b0;
 +    quiet_axi();
@@ -285,7 +290,7 @@
    task automatic test_errors();
      axi_phases = 1'b1;
      b_delay_low = 0;
-@@ -1297,6 +1489,11 @@
+@@ -1297,6 +1494,11 @@
      wait_done(8, 8000, "errors, second group");
      wait_ring_cycles(4);
      expect_counters(1'b0);
@@ -297,7 +302,7 @@
    endtask
  
    task automatic test_ring();
-@@ -1865,6 +2062,8 @@
+@@ -1865,6 +2067,8 @@
      if (done_next != tiles_released) fail($sformatf("%0d tiles released, %0d finished", tiles_released - epoch_first, done_next - epoch_first));
      if (aw_tile != done_next || w_tile != done_next || b_seq != aw_seq)
        fail($sformatf("AXI traffic left over: AW at tile %0d, W at tile %0d, %0d responses of %0d bursts", aw_tile, w_tile, b_seq, aw_seq));
