@@ -210,7 +210,10 @@ L2 fabric
 The AXI4 port is write-only, with 512-bit data and every ID 0. Bursts are INCR
 of 64-byte beats, at most 16 beats long, and never cross a 4 KB boundary. At
 most 16 bursts are outstanding, and ``axi_bready`` is high whenever the block
-is out of reset.
+is out of reset. From release 1.5 the W beats of a burst can come before its
+AW, up to two bursts and one tile ahead of the accepted AWs, as AXI4 allows.
+Your fabric must therefore give a burst's write response only after both its
+AW handshake and its last W beat, as AXI4 requires.
 
 The port belongs to the ``clk`` reset domain, so the fabric must reset its side
 of this port with ``rst_n``, as AXI4 requires of ARESETn. A reset of ``clk``

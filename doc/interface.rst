@@ -211,10 +211,12 @@ AXI write master
 The block is sent as INCR bursts of 64-byte beats. Starting at the tile
 address, each burst has min(16, rows left, beats to the next 4 KB boundary)
 beats, so no burst crosses a 4 KB boundary. Bursts leave in address order and
-tiles in command order. W beats leave in AW order. The writer raises
-``axi_wvalid`` without waiting for ``axi_awready`` and ``axi_awvalid`` without
-waiting for W, so a burst's first W beat can come before its AW is accepted,
-as AXI4 allows. At most 16 bursts are outstanding (AW accepted, B not yet
+tiles in command order. W beats leave in AW order. A burst's first W beat never
+waits for ``axi_awready``, and its AW never waits for its own W beats, so W
+can come before its AW is accepted, as AXI4 allows. The next tile's AWs start
+once the tile before has been read from staging, which back-pressure on W can
+delay. The slave must give a burst's response only after both its AW
+handshake and its last W beat. At most 16 bursts are outstanding (AW accepted, B not yet
 received). The writer sets ``axi_bready`` high whenever it is out of reset.
 All AXI IDs are 0, so responses return in order.
 

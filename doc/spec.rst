@@ -467,11 +467,12 @@ packets for other nodes with a fixed latency and takes its own requests off the
 ring, as Holm-TWE interface, Register ring, describes. For its own request it
 raises a request to ``twe_ring_regs`` on ``clk`` and waits for the acknowledge.
 Request and acknowledge cross through ``twe_sync``. The node writes the write
-flag, address and write data at the edge that raises the request, and
-``twe_ring_regs`` writes the read data and status at the edge that raises the
-acknowledge. Each side holds its words until the handshake ends. On the first
-cycle of the synchronized request, ``twe_ring_regs`` captures the request word
-into ``clk`` registers and decodes only that copy. The words need no
+flag, address and write data no later than the edge that raises the request
+and holds them until the request falls. ``twe_ring_regs`` writes the read data
+and status at the edge that raises the acknowledge and holds them until the
+handshake ends. On the first cycle of the synchronized request,
+``twe_ring_regs`` captures the request word into ``clk`` registers and decodes
+only that copy. The words need no
 synchronizer, because every crossing path is bounded to one ``clk`` period,
 which is less than the two-edge latency of the synchronizer that the request
 or acknowledge passes, so a word has settled before the other side samples

@@ -18,7 +18,7 @@ gds = "$build/eco/axi_wvalid/holm_twe/final.gds"
 [frozen]
 start = "$build/spares/holm_twe/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["V0", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+layers = ["V0", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "a metal-only change on the base: the W register's pop no longer waits for an accepted AW, by pins moved onto a spare tie net on M1 to M4 and V1 to V3"
 
 # Streams with one or two all-distinct lanes among one-color lanes, AXI never back-pressured
@@ -212,7 +212,7 @@ reason = "the request and acknowledge of the register handshake, and the node's 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.request_data", "u_ring_node.request_write", "u_ring_node.request_address"]
-reason = "the node writes the request words at the edge that raises the request and holds them until the handshake ends, and the path is bounded to one clk period, which is less than the two-edge latency of the request synchronizer"
+reason = "the node writes the request words no later than the edge that raises the request and holds them until the request falls, the register side copies them once, and the path is bounded to one clk period, which is less than the two-edge latency of the request synchronizer"
 
 [[crossing]]
 scheme = "qualified"

@@ -384,7 +384,7 @@ reason = "the request and acknowledge of the register handshake, and the node's 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.request_data", "u_ring_node.request_write", "u_ring_node.request_address"]
-reason = "the node writes the request words at the edge that raises the request and holds them until the handshake ends, and the path is bounded to one clk period, which is less than the two-edge latency of the request synchronizer"
+reason = "the node writes the request words no later than the edge that raises the request and holds them until the request falls, the register side copies them once, and the path is bounded to one clk period, which is less than the two-edge latency of the request synchronizer"
 
 [[crossing]]
 scheme = "qualified"

@@ -82,6 +82,34 @@ proc signal_inputs {inst} {
     return $inputs
 }
 
+# Return a net's wire as a list of steps: each point and patch with its layer, and each via with its two metals
+# A path's start carries no point of its own, so only the points, patches and vias are compared.
+proc wire_steps {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return {}
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set steps {}
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $odb::dbWireDecoder_TECH_VIA || $opcode == $odb::dbWireDecoder_VIA} {
+            set via [expr {$opcode == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+            lappend steps [list via [[$via getBottomLayer] getName] [[$via getTopLayer] getName] [$decoder getPoint]]
+        } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+            lappend steps [list point [[$decoder getLayer] getName] [$decoder getPoint]]
+        } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+            lappend steps [list rect [[$decoder getLayer] getName] [$decoder getRect]]
+        }
+    }
+    return $steps
+}
+
+# Return the steps of a wire that touch a metal above M4
+proc upper_steps {steps} {
+    return [lsearch -all -inline -not -regexp $steps {^(via (M1|M2|M3|M4) (M1|M2|M3|M4)|(point|rect) (M1|M2|M3|M4)) }]
+}
+
 # Return the registers whose outputs reach a net through logic alone
 proc source_registers {net} {
     if {[dict exists $::sources_of [$net getName]]} {
@@ -246,6 +274,28 @@ lassign [lindex $ties $tie_rank] tie_distance tie_net
 puts [format "eco: %s is the tie-low net of rank %d, %.2f um from %s" [$tie_net getName] $tie_rank \
     [expr {double($tie_distance) / $dbu}] $gate_name]
 
+# Record the wires of every net near the gate and the tie
+# The detailed router may move a neighbour to make room, and such a move must stay on M1 to M4 too.
+set tie_box [[[net_driver $tie_net] getInst] getBBox]
+set reach [expr {20 * $dbu}]
+set area_x0 [expr {min([$gate_box xMin], [$tie_box xMin]) - $reach}]
+set area_y0 [expr {min([$gate_box yMin], [$tie_box yMin]) - $reach}]
+set area_x1 [expr {max([$gate_box xMax], [$tie_box xMax]) + $reach}]
+set area_y1 [expr {max([$gate_box yMax], [$tie_box yMax]) + $reach}]
+set near_steps [dict create]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+        continue
+    }
+    set box [$wire getBBox]
+    if {$box eq "NULL" || [$box xMax] < $area_x0 || [$box xMin] > $area_x1 || [$box yMax] < $area_y0 || [$box yMin] > $area_y1} {
+        continue
+    }
+    dict set near_steps [$net getName] [wire_steps $net]
+}
+puts "eco: recorded the wires of [dict size $near_steps] nets near the gate and the tie"
+
 # Set the layers and adjustments of the routing stage, with the signals held below V4
 set_routing_layers -signal $min_layer-$eco_top_layer -clock M4-[set max_layer_$level]
 set_global_routing_layer_adjustment $min_layer-$eco_top_layer 0.2
@@ -284,35 +334,37 @@ if {$markers > 0 || $faults > 0} {
     stop_flow "the ECO's routing left $markers markers and $faults wiring faults (see $build/eco_drc.rpt)"
 }
 
-# Hold the changed wires below V4: every wire and every via's metal on M1 to M4
+# Hold the changed wires below V4, and every neighbour's wires above M4 as they were
 foreach net $changed_nets {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
+    if {[$net getWire] eq "NULL"} {
         stop_flow "[$net getName] has no wire after routing"
     }
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set layers {}
-    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-        if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
-            set via [$decoder getTechVia]
-            lappend layers [[$via getBottomLayer] getName] [[$via getTopLayer] getName]
-        } elseif {$opcode == $odb::dbWireDecoder_VIA} {
-            set via [$decoder getVia]
-            lappend layers [[$via getBottomLayer] getName] [[$via getTopLayer] getName]
-        } elseif {[$decoder getLayer] ne "NULL"} {
-            lappend layers [[$decoder getLayer] getName]
-        }
+    set upper [upper_steps [wire_steps $net]]
+    if {[llength $upper] > 0} {
+        write_db $build/eco_failed.odb
+        stop_flow "[$net getName] is routed on [lindex [lindex $upper 0] end-1]"
     }
-    set layers [lsort -unique $layers]
-    foreach layer $layers {
-        if {$layer ni {M1 M2 M3 M4}} {
-            write_db $build/eco_failed.odb
-            stop_flow "[$net getName] is routed on $layer"
-        }
-    }
+    set layers [lsort -unique [lmap step [wire_steps $net] {lindex $step end-1}]]
     puts "eco: [$net getName] routed on [join $layers {, }]"
 }
+set moved_nets {}
+dict for {name steps} $near_steps {
+    if {$name in [lmap net $changed_nets {$net getName}]} {
+        continue
+    }
+    set now [wire_steps [$block findNet $name]]
+    if {$now eq $steps} {
+        continue
+    }
+    lappend moved_nets $name
+    if {[upper_steps $now] ne [upper_steps $steps]} {
+        puts "eco: $name above M4 before: [upper_steps $steps]"
+        puts "eco: $name above M4 after: [upper_steps $now]"
+        write_db $build/eco_failed.odb
+        stop_flow "$name is routed on a layer above M4 that it did not use, or lost a wire there"
+    }
+}
+puts "eco: [llength $moved_nets] neighbours rerouted on M1 to M4 alone[expr {[llength $moved_nets] ? ": [join $moved_nets {, }]" : ""}]"
 
 # Compare every instance and pin with the base: only the moved pin differs
 set moved 0

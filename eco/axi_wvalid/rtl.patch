@@ -91,9 +91,9 @@
      // Capture the request word
 -    // The node holds the word from before the request rises, so it crosses flop to flop here and only
 -    // the captured copy is decoded.
-+    // The node writes the word at the edge that raises the request and holds it until the handshake
-+    // ends. The crossing is bounded to one clk period, less than the synchronizer's two-edge latency,
-+    // so the word crosses flop to flop here and only the captured copy is decoded.
++    // The node writes the word no later than the edge that raises the request and holds it until the
++    // request falls. The crossing is bounded to one clk period, less than the synchronizer's two-edge
++    // latency, so the word crosses flop to flop here and only the captured copy is decoded.
      always @(posedge clk) begin
          if (take) begin
              held_write <= request_write;

@@ -189,7 +189,7 @@
      done_next = epoch_first;
      shadow_tiles = 0;
      shadow_rows = 0;
-@@ -1267,6 +1370,100 @@
+@@ -1267,6 +1370,106 @@
      expect_counters(1'b0);
    endtask
  
@@ -205,7 +205,7 @@
 +  // AMBA AXI and ACE Protocol Specification, section A3.3.1, lets a slave wait so. Tile k of a case must be done
 +  // by edge 36 (k + 3) from the first offered beat, 36 cycles a tile and three more tile times for the first
 +  // tile's way to its first AW and its responses.
-+  task automatic wvalid_first_case(input string name, input bit [39:0] addresses [$]);
++  task automatic wvalid_first_case(input string name, input bit [39:0] addresses [$], input int tile_cycles);
 +    int first;
 +    int count;
 +    int start;
@@ -240,7 +240,7 @@
 +      if (wvalid_edge == 0 && axi_wvalid === 1'b1) wvalid_edge = edge_number;
 +      if (aw_edge == 0 && aw_seq > aw_before) aw_edge = edge_number;
 +      if (tb_done_valid === 1'b1) done_line = {done_line, $sformatf(" %0d", edge_number)};
-+      bound = TILE_CYCLES_UNIFORM * (done_next - first + 4);
++      bound = tile_cycles * (done_next - first + 4);
 +      if (done_next < first + count && edge_number >= bound) begin
 +        seen = awvalid_edge == 0 ? "AWVALID not yet high" : $sformatf("AWVALID first high at edge %0d", awvalid_edge);
 +        seen = {seen, wvalid_edge == 0 ? ", WVALID not yet high" : $sformatf(", WVALID first high at edge %0d", wvalid_edge)};
@@ -248,8 +248,8 @@
 +        if (axi_awvalid === 1'b1 && axi_wvalid !== 1'b1)
 +          cause = ": AWVALID waits for AWREADY and WVALID is low, but this slave gives AWREADY only after WVALID";
 +        fail($sformatf("%s: tile %0d of %0d (address %h) not done by edge %0d, %0d cycles a tile and %0d more; %s, %0d AWs accepted and %0d W bursts sent, AWVALID=%b WVALID=%b%s",
-+                       name, done_next - first + 1, count, tile_address[done_next % SLOTS], bound, TILE_CYCLES_UNIFORM,
-+                       3 * TILE_CYCLES_UNIFORM, seen, aw_seq - aw_before, w_seq - w_before, axi_awvalid, axi_wvalid, cause));
++                       name, done_next - first + 1, count, tile_address[done_next % SLOTS], bound, tile_cycles,
++                       3 * tile_cycles, seen, aw_seq - aw_before, w_seq - w_before, axi_awvalid, axi_wvalid, cause));
 +        finish_run();
 +      end
 +    end
@@ -266,23 +266,29 @@
 +    b_delay_high = 4;
 +    note("AWREADY only after WVALID: one tile at 0000001000");
 +    addresses = {40'h00_0000_1000};
-+    wvalid_first_case("AWREADY after WVALID, one tile", addresses);
++    wvalid_first_case("AWREADY after WVALID, one tile", addresses, TILE_CYCLES_UNIFORM);
 +
 +    // Three blocks back to back, the second across the 4 KB boundary at 0x2000
 +    note("AWREADY only after WVALID: three tiles at 0000001000, 0000001900 and 0000002200");
 +    addresses = {40'h00_0000_1000, 40'h00_0000_1900, 40'h00_0000_2200};
-+    wvalid_first_case("AWREADY after WVALID, three tiles", addresses);
++    wvalid_first_case("AWREADY after WVALID, three tiles", addresses, TILE_CYCLES_UNIFORM);
 +
 +    // The same with AWREADY 6 cycles after WVALID, so that W goes on well ahead of AW
 +    note("AWREADY only 6 cycles after WVALID: three tiles at 0000001000, 0000001900 and 0000002200");
 +    awready_wait = 6;
-+    wvalid_first_case("AWREADY 6 cycles after WVALID, three tiles", addresses);
++    wvalid_first_case("AWREADY 6 cycles after WVALID, three tiles", addresses, TILE_CYCLES_UNIFORM);
 +
 +    // And 24 cycles after, so that W runs more than a burst ahead and the next tile starts behind held AWs
 +    note("AWREADY only 24 cycles after WVALID: three tiles at 0000001000, 0000001900 and 0000002200");
 +    awready_wait = 24;
-+    wvalid_first_case("AWREADY 24 cycles after WVALID, three tiles", addresses);
++    wvalid_first_case("AWREADY 24 cycles after WVALID, three tiles", addresses, TILE_CYCLES_UNIFORM);
 +    awready_wait = 0;
++
++    // With WREADY high half the time, which halves the rate and so doubles the bound
++    note("AWREADY only after WVALID, WREADY half the time: three tiles at 0000001000, 0000001900 and 0000002200");
++    wready_percent = 50;
++    wvalid_first_case("AWREADY after WVALID with W back-pressure, three tiles", addresses, 2 * TILE_CYCLES_UNIFORM);
++    wready_percent = 100;
 +    awready_after_wvalid = 1'b0;
 +    quiet_axi();
 +  endtask
@@ -290,7 +296,7 @@
    task automatic test_errors();
      axi_phases = 1'b1;
      b_delay_low = 0;
-@@ -1297,6 +1494,11 @@
+@@ -1297,6 +1500,11 @@
      wait_done(8, 8000, "errors, second group");
      wait_ring_cycles(4);
      expect_counters(1'b0);
@@ -302,7 +308,37 @@
    endtask
  
    task automatic test_ring();
-@@ -1865,6 +2067,8 @@
+@@ -1576,7 +1784,28 @@
+     wait_ring_cycles(10);
+     expect_counters(1'b0);
+ 
+-    // Round 3: rst_n in a lopsided stream while the oldest bank is B
++    // Round 3: rst_n with W beats sent ahead of their AW
++    awready_percent = 0;
++    add_tiles(KIND_RANDOM, 4, LAYOUT_RANDOM);
++    release_tiles(tiles_created);
++    for (int wait_count = 0; wait_count < 600 && order_burst == aw_seq && order_beat == 0; wait_count++) @(sampled);
++    if (order_burst == aw_seq && order_beat == 0) fail("reset_clk: W never led AW before the third reset");
++    @(sampled);
++    #(0.2 * period_ns);
++    note($sformatf("rst_n asserted after %0d whole W bursts and %0d beats, with %0d AWs accepted", order_burst, order_beat, aw_seq));
++    rst_n = 1'b0;
++    awready_percent = 100;
++    wait_cycles(30);
++    add_tiles(KIND_RANDOM, 4, LAYOUT_RANDOM);
++    release_tiles(tiles_created);
++    @(sampled);
++    #(0.7 * period_ns);
++    rst_n = 1'b1;
++    wait_done(tiles_created, 8000, "reset_clk, tiles after the reset with W ahead");
++    wait_ring_cycles(10);
++    expect_counters(1'b0);
++
++    // Round 4: rst_n in a lopsided stream while the oldest bank is B
+     reset_in_lopsided_stream();
+     wait_ring_cycles(10);
+     expect_counters(1'b0);
+@@ -1865,6 +2094,8 @@
      if (done_next != tiles_released) fail($sformatf("%0d tiles released, %0d finished", tiles_released - epoch_first, done_next - epoch_first));
      if (aw_tile != done_next || w_tile != done_next || b_seq != aw_seq)
        fail($sformatf("AXI traffic left over: AW at tile %0d, W at tile %0d, %0d responses of %0d bursts", aw_tile, w_tile, b_seq, aw_seq));
