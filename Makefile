@@ -199,6 +199,16 @@ spares-pictures: spares-final-lane spares-final-top spares-views-lane
 	$(PYTHON) scripts/spare_map.py --def $(SPARES_TOP)/final.def --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
 	 --lef $(SPARES_LANE_LEF) --width 1600 --out doc/images/holm_twe_spares_map.png
 
+# Routed picture of release 1.5's top, and IR maps from its sign-off runs
+.PHONY: axi-pictures axi-ir-maps
+axi-pictures: axi-final
+	convert $(AXI_LAYOUT)/final.png -resize 1600x doc/images/holm_twe_axi_wvalid_routed.png
+	convert $(AXI_LAYOUT)/final.png -resize 800x doc/images/holm_twe_axi_wvalid_routed_small.png
+axi-ir-maps:
+	$(MAKE) --no-print-directory ir-maps IR_MAPS=$(AXI_BUILD)/maps LANE_SIGNOFF=$(BUILD)/signoff/twe_lane_spares \
+	 LANE_LAYOUT=$(SPARES_LANE) TOP_SIGNOFF=$(BUILD)/signoff/holm_twe_$(AXI_NAME) TOP_LAYOUT=$(AXI_LAYOUT)
+	cp $(AXI_BUILD)/maps/holm_twe_ir.png doc/images/holm_twe_axi_wvalid_ir.png
+
 # IR maps of release 1.4 from its sign-off runs
 .PHONY: spares-ir-maps
 spares-ir-maps:
