@@ -94,6 +94,19 @@ its bad inputs (``check-spares`` and ``check-spares-cases``, described below).
 ``make spares-lef-lane`` and ``make spares-lef-top`` compare the base's
 abstracts with release 1.0's lane LEF and release 1.1's top LEF byte for byte.
 
+Release 1.5, the ECO ``axi_wvalid``, runs the same checks with ``make
+own-checks-axi`` (``tools/axi_wvalid.mk``) on the base's lane and the ECO's
+top, into ``build/eco/axi_wvalid/checks/``. The scan check reads the base's
+chains, which the ECO keeps, and the spare check reads the ECO's top. It adds
+``axi-bench-base``, which runs the patched testbench's ``test=errors`` on the
+base's RTL and passes only when that run ends in BENCH FAIL, since the base
+hangs on the slave that waits for WVALID. ``make axi-lef`` compares the ECO
+top's LEF with the base's. The ECO stage holds itself to the metal-only plan:
+it stops when a cell or any pin but the moved one changes, and gives a tie up
+when a changed net or a rerouted neighbour leaves M1 to M4 above what it had.
+Its layer check stopped on the nearest tie's M5 stretch, its neighbour check
+has not met a real move above M4.
+
 ``scripts/lane_power.py`` (``make power-breakdown``) is no pass or fail
 check: it sums a sign-off run's power table by cause, and stops when the table
 and the netlist disagree (``runs/lane_power.rst``).

@@ -490,9 +490,10 @@ Review of the spare-cell base and the metal-only ECO (after release 1.3)
 ------------------------------------------------------------------------
 
 Release 1.4 lays the 1.1 GHz grade out again with spare cell groups in both
-levels, as the base for metal-only changes, and release 1.5 will be the
-metal-only ECO ``ro_write_error`` on its routed top (Holm-TWE architecture,
-spare cells and a metal-only ECO). The group's 13 cells, the lane's margin of
+levels, as the base for metal-only changes. The metal-only ECO reviewed with
+it was ``ro_write_error`` (Holm-TWE architecture, spare cells and a
+metal-only ECO), which no release has made. Release 1.5 is the ECO
+``axi_wvalid``, reviewed in the next section. The group's 13 cells, the lane's margin of
 36 spare flops under the chain limit, the seven release checksums and the
 ECO's decode against the register map were recomputed and hold. The ECO takes
 four gates of one group (XNOR2, OAI22, inverter, NAND2). Four faults of the
@@ -521,7 +522,7 @@ plan were fixed, and no requirement was eased.
        base. Release 1.5 streams release 1.4's lane GDS as built, checked by
        its checksum.
      - ``make signoff`` showing nine checksums OK; release 1.5's GDS stream.
-     - passed: ``make signoff`` in the fresh clone of commit 38a095a showed the nine checksums OK (base lane ``6066914c...``, top ``638476c2...``), as the step-by-step build did; release 1.5's stream is not built yet
+     - passed: ``make signoff`` in the fresh clone of commit 38a095a showed the nine checksums OK (base lane ``6066914c...``, top ``638476c2...``), as the step-by-step build did; release 1.5 streams the base's lane after the same check
    * - S2
      - medium
      - The plan clocked every spare flop in the ring's region on
@@ -568,3 +569,92 @@ plan were fixed, and no requirement was eased.
 The results of S1 to S4 come from one ``make signoff`` in a fresh clone of
 commit 38a095a, with SIGNOFF PASS on ``twe_lane_spares`` and
 ``holm_twe_spares`` and the own checks 11 of 11 (``runs/spares.rst``).
+
+Review of the ECO axi_wvalid (after release 1.4)
+------------------------------------------------
+
+Release 1.5 lets W lead AW by a metal-only change on release 1.4's routed top
+(Holm-TWE specification, W ahead of AW). The review worked the writer through
+W ahead of AW at the outstanding limit, at the 4 KB split, with a slave that
+waits for WVALID under W back-pressure and with ``rst_n`` in mid traffic, and
+traced the routed netlist around the changed gate. W order equals AW order,
+the outstanding count covers every burst whose AW is accepted, and tying A1
+low is the whole change: the gate's output feeds only the pop and the W valid,
+and the nine registers left over (5 credit, 3 first marks, ``arrive_first``)
+with their 47 gates reach no other register or port. Six low faults were
+fixed, and no requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 26 25 26 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - result
+   * - W1
+     - low
+     - A slave that answers each burst after its WLAST without waiting for
+       the AW handshake (AXI3's rule) answers a third burst that the
+       splitter has not issued yet, while AWREADY is held low. The outstanding
+       count wraps and a stale tile flag is popped. Release 1.4 never met such
+       a slave, because W waited for AW.
+     - Holm-TWE interface, AXI write master, and the integration notes, L2
+       fabric, state that a burst's response must follow both its AW
+       handshake and its last W beat, and how far W can lead.
+     - The bench's L2 slave answers only after both.
+     - passed: every run of the patched bench
+   * - W2
+     - low
+     - "The writer raises ``axi_awvalid`` without waiting for W" fails a
+       check written from it: with WREADY held low the read of a tile stops
+       after 4 rows, and the next tile's first AW waits until the tile before
+       has been read.
+     - The interface says that a burst's AW never waits for its own W beats
+       and that the next tile's AWs wait for the tile before to be read.
+     - The wording.
+     - done
+   * - W3
+     - low
+     - No run combined the waiting slave with W back-pressure, and no run
+       asserted ``rst_n`` while W beats had been sent ahead of their AW.
+     - ``test=errors`` adds three tiles with WREADY high half the time, and
+       ``test=reset_clk`` a reset with AWREADY low while W leads.
+     - The two phases.
+     - passed: tiles done at edges 140, 220 and 276; reset with 20 W bursts
+       sent and 19 AWs accepted, then 4 tiles checked
+   * - W4
+     - low
+     - The ECO stage checked the layers of the two changed nets alone. The
+       router also moved a jog of ``net35137`` on M2 to M4, and a neighbour
+       pushed above M4 would only have failed at sign-off's ``frozen``.
+     - The stage records the wires of every net near the gate and the tie
+       and stops when one changes above M4, so the next tie is tried.
+     - The stage's own check.
+     - passed: 8,345 nets recorded, ``net35137`` moved on M1 to M4 alone
+   * - W5
+     - low
+     - The ``[frozen]`` layers stopped at M9, while the technology also has
+       V9 and Pad.
+     - Both join the layers.
+     - ``frozen``.
+     - passed
+   * - W6
+     - low
+     - The request words' crossing reason said that they are written at the
+       edge that raises the request and held until the handshake ends. The
+       address and write flag are written at the header and data bits 31:16 a
+       flit later, and the word is replaced as the request falls.
+     - The reasons and the comment in ``twe_ring_regs`` say that the words
+       are written no later than the edge that raises the request, held until
+       it falls and copied once by the register side.
+     - ``crossings``.
+     - passed
+
+The results of W1, W4, W5 and W6 come from one ``make signoff`` in a fresh
+clone of commit 0ae70d8, with SIGNOFF PASS on ``twe_lane_spares`` and
+``holm_twe_axi_wvalid`` and the own checks 12 of 12, and the edges of W3 from
+the patched bench at 909 ps on the build of the same commit
+(``runs/axi_wvalid.rst``).

@@ -7,9 +7,10 @@ of 792.396 um by 128.520 um, with signals routed on M2 to M7 and its power grid
 on M8 and M9 fed from bumps directly over it. Its ports and their protocols are
 specified in Holm-TWE interface, and its structure in Holm-TWE specification.
 
-These notes describe release 1.4, the spare-cell base, and release 1.3, the
-1.1 GHz grade of release 1.1's design, in their own sections below, and
-release 1.2, which the rest of the notes
+These notes describe release 1.5, the metal-only ECO ``axi_wvalid`` on the
+spare-cell base, release 1.4, the base, and release 1.3, the 1.1 GHz grade of
+release 1.1's design, in their own sections below, and release 1.2, which the
+rest of the notes
 describe where the grade's figures are not given. Release 1.2's top is
 release 1.1's routed top as it
 stands, with the functional ECO ``drain_order`` of release 1.1, and its lanes
@@ -36,6 +37,32 @@ Changes in release 1.2
 * Power: the lane draws 6.467 mW at the power virus (release 1.0: 6.680), and the strip 156.86 mW (release 1.1: 158.57). Both miss their goals of 6.0 and 153.2 mW, and release 1.2 is not signed off at them (``signoff/pending``).
 * The GDS of the lane and of the top are new (lane ``991f76a1...``, top
   ``19938abf...``); the top's layout outside the lanes is release 1.1's.
+
+Release 1.5: W ahead of AW
+--------------------------
+
+Release 1.5 is release 1.4 with one metal-only change in the top, so that the
+AXI writer works with an AXI4 slave that holds AWREADY low until it has seen
+WVALID. Release 1.4 hangs on such a slave. The W beats of a burst now leave as
+soon as they are read, whether or not the burst's AW has been accepted, and W
+stays in AW order.
+
+* Same masks below M1 and from V4 up: every cell and fill cell of release
+  1.4's top is where it was, and the change moves one gate pin onto a spare
+  tie-low net with new wires on M1 to M4 and V1 to V3. The lane is release
+  1.4's, GDS ``6066914c...``.
+* Same abstracts: ``twe_lane.lef`` is release 1.0's and ``holm_twe.lef``
+  release 1.1's (``make axi-lef``).
+* New top views: the netlist differs from release 1.4's in one pin, and the
+  top's GDS, Liberty, SPEF and vectors are written again.
+* Your L2 fabric must answer a burst only after both its AW handshake and its
+  last W beat, as AXI4 requires (see L2 fabric).
+* Same timing, power and drop as release 1.4 in sign-off (fresh clone of
+  commit 0ae70d8): top setup +49.8 ps at SS and hold +10.5 ps at FF, strip
+  175.66 mW at the power virus, top drop 1.267% on VDD and 1.177% on VSS. The
+  worst path through the changed gate, to the W clock gate's enable, has
+  395.7 ps of setup slack at SS (273.3 ps before). The top's GDS is
+  ``fd48ecfa...``.
 
 Release 1.4: the spare-cell base
 --------------------------------
@@ -327,8 +354,9 @@ Delivered views
 ---------------
 
 Both levels are routed, and every view comes from the routed layout. ``make
-handoff`` rebuilds whatever is out of date and collects release 1.3's views
-(``make handoff-1.2`` release 1.2's) into
+handoff`` rebuilds whatever is out of date and collects release 1.5's views
+(``make handoff-1.4`` release 1.4's, ``make handoff-1.3`` release 1.3's and
+``make handoff-1.2`` release 1.2's) into
 ``build/handoff/``, with a folder for each level (``twe_lane/`` and
 ``holm_twe/``) and one for the power-virus vectors (``vectors/``). Each
 Liberty and SPEF file is written in a session of its own with only its corner
@@ -429,8 +457,8 @@ SRAM model, without delays and from an unknown start state. ``clk`` runs at
 the fourth tile of the stream to that of the thirteenth, nine tiles of 36
 cycles, which is 257 ns to 581 ns of the run on releases 1.1 and 1.2 (261 ns to 585
 ns on release 1.0: with the ECO's grant order the fourth tile's last W beat
-comes 4 ns earlier). Release 1.3's vectors, which ``make handoff`` delivers,
-run ``clk`` at 909 ps, so their window is 237 ns to 531 ns, nine tiles of 36
+comes 4 ns earlier). The vectors of releases 1.3 to 1.5 (``make handoff``
+delivers release 1.5's) run ``clk`` at 909 ps, so their window is 237 ns to 531 ns, nine tiles of 36
 cycles, and each SAIF file covers 294000 ps. Sign-off takes the power of both
 levels over the same window. The files are in ``build/handoff/vectors/``.
 

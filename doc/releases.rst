@@ -1,7 +1,7 @@
 Holm-TWE releases
 =================
 
-Holm-TWE has five releases, and every one of them is kept in the tree.
+Holm-TWE has six releases, and every one of them is kept in the tree.
 Release 1.0 is the strip of eight hardened lanes and the top at 1.0 GHz.
 Release 1.1 is the functional ECO ``drain_order`` on release 1.0's routed
 top, which makes the drain serve the oldest tile first. Release 1.2 keeps
@@ -9,9 +9,50 @@ release 1.1's routed top and respins the lane for power, and it is not signed
 off because it misses its power goals. Release 1.3 is a 1.1 GHz grade of
 release 1.1's design for the GPU's faster bin, and release 1.4 lays that grade
 out again with spare cells in both levels, as the base for metal-only
-changes. Every figure here names the run, command or record that it comes
-from, and the records are in ``runs/``. The targets and results of release
-1.4, the newest release, are in the README.
+changes. Release 1.5 is the metal-only ECO ``axi_wvalid`` on release 1.4's
+routed top, which lets the AXI writer's W beats lead their AW. Every figure
+here names the run, command or record that it comes from, and the records are
+in ``runs/``. The targets and results of release 1.5, the newest release, are
+in the README.
+
+Release 1.5, the metal-only ECO axi_wvalid
+------------------------------------------
+
+Release 1.5 is signed off. In one ``make signoff`` in a fresh clone of commit
+0ae70d8 with an empty ``build/`` (96 minutes), releases 1.0 to 1.4 rebuilt
+to their nine GDS checksums, the ECO stage ran on release 1.4's routed top,
+and ``twe_lane_spares`` (28 checks) and ``holm_twe_axi_wvalid`` (30 checks)
+gave SIGNOFF PASS. The floorplan and scan targets of the base's lane passed
+34 of 34 and the own checks 12 of 12 (``runs/axi_wvalid.rst``).
+
+Release 1.4's AXI writer kept a burst's first row out of the W register until
+the burst's AW had been accepted, so it hung on an AXI4 slave that waits for
+WVALID before it raises AWREADY. Release 1.5 sends W in AW order without
+waiting for AWREADY (Holm-TWE specification, W ahead of AW). The RTL and
+testbench changes are ``eco/axi_wvalid/rtl.patch`` and ``tb.patch``, which
+make applies to a copy of the sources with release 1.1's ECO patch
+(``tools/axi_wvalid.mk``). The layout change is the stage
+``eco/axi_wvalid/eco.tcl`` on release 1.4's routed top: it moves pin A1 of
+one AO32 gate (``_28776_``) from the first-mark net onto a spare tie-low net,
+and routes the two nets again on M1 to M4. It tries the four nearest tie
+groups in turn: the nearest one's route took M5 and was given up, the second
+routed on M1 to M4. No cell is added, removed, moved or resized, the lane is
+release 1.4's, and both LEFs are unchanged (``make axi-lef``). The sign-off
+configuration is ``signoff/holm_twe_axi_wvalid.toml``, whose ``[frozen]``
+table starts at release 1.4's routed top and allows changes on M1 to M4 and
+V1 to V3 alone; the lane's is release 1.4's ``signoff/twe_lane_spares.toml``.
+The ECO top's GDS is
+``fd48ecfab5ee530cfd3c5df7de8f0c930cce8451d2662da51ccf6da912d1a3d8``.
+
+The hand-off in ``build/handoff/`` holds the base's lane views and the ECO
+top's GDS, LEF, Liberty at SS, TT and FF, routed Verilog netlist, SPEF of each
+corner and SDC of ``func`` and ``shift`` (read with ``TWE_GRADE=fast``), the
+IR map of each level's sign-off run, and the power-virus vectors written on
+the ECO's netlists at 909 ps (window 237 to 531 ns). ``make axi-pictures``
+draws the routed top and ``make axi-ir-maps`` the IR maps.
+
+Known limits of release 1.5 are listed in the README. Its weaknesses beside
+those are release 1.4's below, which stand for release 1.5 too.
 
 Release 1.4, the spare-cell base
 --------------------------------
@@ -62,8 +103,65 @@ level's sign-off run, and the power-virus vectors written on the base's
 netlists at 909 ps (window 237 to 531 ns). ``make spares-pictures`` draws the
 routed levels and the spare maps, and ``make spares-ir-maps`` the IR maps.
 
-Known limits of release 1.4 are listed in the README. Its weaknesses beside
-those are release 1.3's below, which stand for the base too.
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+The table gives the targets of release 1.4 against the figures of the
+sign-off runs of ``twe_lane_spares`` and ``holm_twe_spares`` and the own
+checks in one ``make signoff`` in a fresh clone of commit 38a095a
+(``runs/spares.rst``).
+
+====================================  ==========================  ====================================================  =====
+target                                limit                       measured                                              state
+====================================  ==========================  ====================================================  =====
+clk setup, lane, SS                   909 ps                      +79.8 ps (sign-off)                                   met
+clk setup, top, SS                    909 ps                      +49.8 ps (sign-off)                                   met
+hold, lane and top, FF                8 ps uncertainty            +6.0 ps lane, +10.5 ps top (sign-off)                 met
+flat timing across both levels        setup and hold at least 0   +35.0 ps setup at SS, +6.2 ps hold at FF, both modes  met
+                                                                  (own check)
+scan shift mode, both levels          100 MHz                     +63.8 ps setup at SS in the top (sign-off)            met
+port budgets, top                     410, 455, 500 ps            ``sdc`` passed in both modes                          met
+port budgets, lane                    460, 250, 300 ps            ``sdc`` passed in both modes                          met
+crossings and reset assertion         at most 0.909 ns            ``sdc`` and ``slack`` passed                          met
+uniform, all-distinct tile streams    36 and 132 cycles a tile    36 and 132, bench at 909 ps                           met
+lopsided streams                      at most 58 and 63           57.5 and 62                                           met
+tile-buffer port to lane store write  at most 7 cycles            6 (``lane_max_latency``)                              met
+uniform tile read, idle drain         16 cycles                   16 (``bench_top_lane_read_cycles``)                   met
+SLVT share                            at most 35% of cells        1.90% of 272,156 cells                                met
+static IR drop, lane share            0.5% at the virus's power   0.108% VDD, 0.112% VSS                                met
+static IR drop, top share             1.9% at the virus's power   1.267% VDD, 1.177% VSS                                met
+static IR drop, total at 1.25x        3% per rail                 1.718% worst rail (own sum)                           met
+die area, lane and top                6,751 and 101,840 um2       6,750.7 and 101,838.7 um2                             met
+abstracts                             releases 1.0 and 1.1 LEFs   both equal byte for byte                              met
+spare groups within reach             lane 20, top 30, north 40   16.77, 29.78 and 36.85 um (spare check)               met
+spare flops in a lane, chain length   36, 1,300 flops             24, chains of 1,297 and 1,298                         met
+spare flop clocks                     neighbours' clock           43 on ``clk``, 1 on ``ring_clk`` (spare check)        met
+release checksums                     nine GDS                    nine OK (``make release-1.4-gds``)                    met
+lane power at the power virus, TT     none                        7.490 mW at 909 ps                                    --
+strip power at the power virus, TT    none                        175.66 mW, each SRAM at 5.5 mW                        --
+cells, lane and top routed            estimates                   25,686 and 66,668; strip 272,156                      --
+coverage of the RTL                   90% lines and branches      top 100% lines, 99.75% branches; lane 100%            met
+mutants                               26 of 30, 14 of 20 control  top 26 and 20, lane 29 and 18                         met
+====================================  ==========================  ====================================================  =====
+
+The power virus runs at 909 ps, so its window is 237 to 531 ns. The base has
+no power goal. The IR maps at its load are in the hand-off.
+
+Known limits
+~~~~~~~~~~~~
+
+* The base's lane hold at FF is +6.0 ps in sign-off (flat +6.2), at the
+  flow's hold margin of 6 ps, which allows for flat timing reading a lane's
+  hold up to 6 ps worse than the lane alone. Release 1.3's lane had +7.9 ps.
+* The base's top keeps every band position within 29.78 um of a spare group,
+  0.22 um inside the 30 um limit, at the band's north-west corner.
+* The spare check tells cells apart by master name, passes either clock where
+  a flop's eight nearest registers split evenly, and leaves each whole chain
+  to the scan shift check (``runs/spares.rst``).
+* The top's global route overflows in the band under lanes 1 and 2 (7,154
+  track edges, 4,753 in release 1.3), and detailed routing ends with no
+  marker in both.
+* Release 1.3's weaknesses below stand for the base too.
 
 Release 1.3, the 1.1 GHz grade
 ------------------------------

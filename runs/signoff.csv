@@ -18,6 +18,27 @@ holm_twe,setup_slack_ns,0.054441
 holm_twe,synth_cells,22747
 holm_twe,timed_endpoints,45110
 holm_twe,wire_length_um,824579
+holm_twe_axi_wvalid,bench_distinct_tile_cycles,132
+holm_twe_axi_wvalid,bench_lopsided_pair_tile_cycles,62
+holm_twe_axi_wvalid,bench_lopsided_tile_cycles,57.5
+holm_twe_axi_wvalid,bench_power_virus_from_ns,237
+holm_twe_axi_wvalid,bench_power_virus_tile_cycles,36
+holm_twe_axi_wvalid,bench_power_virus_to_ns,531
+holm_twe_axi_wvalid,bench_top_lane_read_cycles,16
+holm_twe_axi_wvalid,bench_uniform_tile_cycles,36
+holm_twe_axi_wvalid,cell_area_um2,8201.56
+holm_twe_axi_wvalid,core_area_um2,100845
+holm_twe_axi_wvalid,die_area_um2,101839
+holm_twe_axi_wvalid,excepted_endpoints,356
+holm_twe_axi_wvalid,exceptions,10
+holm_twe_axi_wvalid,hold_slack_ns,0.010511
+holm_twe_axi_wvalid,max_delays_ns,0.909
+holm_twe_axi_wvalid,period_ns,0.909
+holm_twe_axi_wvalid,power_mw,175.656
+holm_twe_axi_wvalid,setup_slack_ns,0.049756
+holm_twe_axi_wvalid,synth_cells,22907
+holm_twe_axi_wvalid,timed_endpoints,45202
+holm_twe_axi_wvalid,wire_length_um,832720
 holm_twe_drain_order,bench_distinct_tile_cycles,132
 holm_twe_drain_order,bench_lopsided_pair_tile_cycles,62
 holm_twe_drain_order,bench_lopsided_tile_cycles,57.5
