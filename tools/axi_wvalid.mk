@@ -161,3 +161,12 @@ release-axi:
 # the IR maps of their sign-off runs, and the manifest
 handoff-axi: axi-build
 	$(MAKE) --no-print-directory handoff-views $(AXI_CHECK_SETTINGS)
+
+# Release 1.5's top, by SHA-256 of its GDS, with the nine layouts of the releases before it
+RELEASE_AXI_TOP_GDS := fd48ecfab5ee530cfd3c5df7de8f0c930cce8451d2662da51ccf6da912d1a3d8
+.PHONY: release-1.5-gds
+release-1.5-gds: release-1.4-gds axi-final
+	@echo "$(RELEASE_AXI_TOP_GDS)  $(AXI_LAYOUT)/final.gds" > $(BUILD)/release-1.5.sha256
+	@sha256sum $(AXI_LAYOUT)/final.gds >> $(BUILD)/release-rebuild.sha256
+	@sha256sum -c $(BUILD)/release-1.5.sha256 || { echo "axi_wvalid: the rebuilt top differs from release 1.5"; exit 1; }
+	@echo "axi_wvalid: ten release layouts equal their checksums"
