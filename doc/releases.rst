@@ -42,7 +42,18 @@ configuration is ``signoff/holm_twe_axi_wvalid.toml``, whose ``[frozen]``
 table starts at release 1.4's routed top and allows changes on M1 to M4 and
 V1 to V3 alone; the lane's is release 1.4's ``signoff/twe_lane_spares.toml``.
 The ECO top's GDS is
-``fd48ecfab5ee530cfd3c5df7de8f0c930cce8451d2662da51ccf6da912d1a3d8``.
+``fd48ecfab5ee530cfd3c5df7de8f0c930cce8451d2662da51ccf6da912d1a3d8``, and
+the build of commit 294c183 rebuilt it to the same checksum. ``make
+release-1.5-gds`` (from commit 96beee3) checks it after the nine of the
+releases before it.
+
+On the clone of 0ae70d8 at commit 675dd96, which adds the recorded figures,
+``make release`` gave SIGNOFF PASS with the release bars on both levels (lane
+29 checks, top 31, the record check included). A fresh clone of commit
+96beee3 ran ``make signoff``, ``make release-1.5-gds``, ``make release`` and
+``make handoff`` on one build: SIGNOFF PASS on both levels with the same
+recorded figures, ten checksums OK, SIGNOFF PASS 29 and 31 with the release
+bars, and a hand-off of 28 files whose manifest names no open item.
 
 The hand-off in ``build/handoff/`` holds the base's lane views and the ECO
 top's GDS, LEF, Liberty at SS, TT and FF, routed Verilog netlist, SPEF of each

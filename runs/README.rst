@@ -65,6 +65,14 @@ lane, spare base       38a095a, fresh       sign-off          79.8       0      
 top, spare base        38a095a, fresh       sign-off          49.8       0          10.5    0         0      8,202     --
 lane, spare base       8b476aa, fresh       release           79.8       0          6.0     0         0      4,064     25,686
 top, spare base        8b476aa, fresh       release           49.8       0          10.5    0         0      8,202     --
+lane, spare base       0ae70d8, fresh       sign-off          79.8       0          6.0     0         0      4,064     25,686
+top, ECO axi_wvalid    0ae70d8, fresh       sign-off          49.8       0          10.5    0         0      8,202     --
+lane, spare base       675dd96, fresh       release           79.8       0          6.0     0         0      4,064     25,686
+top, ECO axi_wvalid    675dd96, fresh       release           49.8       0          10.5    0         0      8,202     --
+lane, spare base       96beee3, fresh       sign-off          79.8       0          6.0     0         0      4,064     25,686
+top, ECO axi_wvalid    96beee3, fresh       sign-off          49.8       0          10.5    0         0      8,202     --
+lane, spare base       96beee3, fresh       release           79.8       0          6.0     0         0      4,064     25,686
+top, ECO axi_wvalid    96beee3, fresh       release           49.8       0          10.5    0         0      8,202     --
 =====================  ===================  ================  =========  =========  ======  ========  =====  ========  ======
 
 Hold is not timed before the clock tree is built, and DRC only on a routed
@@ -83,6 +91,10 @@ view.
 Records
 -------
 
+* ``axi_wvalid.rst``: release 1.5, the metal-only ECO on release 1.4's
+  routed top that lets W lead AW: the failing case, the bench on the base's
+  RTL and on the patch, the ECO stage's ties and timing, and the sign-off,
+  release and hand-off of release 1.5 from fresh clones.
 * ``spares.rst``: release 1.4, the spare-cell base: the placed trial of both
   levels against release 1.3, the spare check and its bad inputs, and the
   sign-off, release and hand-off of the base from one fresh clone.

@@ -165,3 +165,38 @@ latency, the cases, flat timing in both modes and corners, the lane read
 (16 and 20 cycles), and ``axi-bench-base``, whose ``test=errors`` ended in
 BENCH FAIL on the base's RTL as it must. The floorplan and scan targets of
 the base's lane passed 34 of 34 before them.
+
+Release and hand-off
+--------------------
+
+On the build of the clone of 0ae70d8 at commit 675dd96, which adds the
+figures that the sign-off runs recorded in ``runs/signoff.csv``, ``make
+release`` gave SIGNOFF PASS on both levels (lane 29 checks, record 22 of 22;
+top 31 checks, record 23 of 23). Its ``make handoff`` did not finish: the
+machine stopped during it, and the build was lost.
+
+A fresh clone of commit 96beee3, which adds ``make release-1.5-gds``, ran the
+whole sequence on one empty ``build/`` at 4 threads. ``make signoff`` (03:12
+to 04:54 UTC, 102 minutes, beside a continuous integration run) gave the same
+results as above: nine checksums OK, SIGNOFF PASS on ``twe_lane_spares`` (28
+checks) and ``holm_twe_axi_wvalid`` (30 checks), the own checks 12 of 12 and
+the floorplan and scan targets 34 of 34, and ``--record`` wrote
+``runs/signoff.csv`` unchanged. Then:
+
+.. code-block:: text
+
+   build/eco/axi_wvalid/holm_twe/final.gds: OK
+   axi_wvalid: ten release layouts equal their checksums
+   SIGNOFF PASS twe_lane_spares: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS holm_twe_axi_wvalid: 31 passed; not applicable: antenna, rebuilt, faults
+   eco: the ECO top's LEF equals the base's
+   handoff: PASS, 28 files in build/handoff/MANIFEST.txt, commit 96beee3a7d2caeaa4df2b474481cfe9dbb97c79f
+
+``make release`` ran from 05:03 to 06:21 UTC (record 22 of 22 and 23 of 23)
+and ``make handoff`` from 05:03 to 05:05 UTC beside it. The manifest names no
+open item, and its GDS carry the base lane's checksum ``6066914c...`` and the
+ECO top's ``fd48ecfa...``. ``make axi-ir-maps`` on that build drew
+``doc/images/holm_twe_axi_wvalid_ir.png`` from the sign-off run: VDD 1.27%
+and VSS 1.18% at worst, as in release 1.4. Continuous integration passed 13
+of 13 steps in 895 s in a fresh clone of commit 96beee3 with an empty
+``HOME``, beside the sign-off run.

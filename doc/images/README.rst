@@ -57,6 +57,10 @@ file                                        content
 ``holm_twe_axi_wvalid_routed.png``          top level of release 1.5 after the metal-only
                                             ECO, from the build of commit 0ae70d8
 ``holm_twe_axi_wvalid_routed_small.png``    the same, 800 pixels wide, for the README
+``holm_twe_axi_wvalid_ir.png``              top's static drop of release 1.5 on VDD and
+                                            VSS at its power virus load, from the sign-off
+                                            run of ``holm_twe_axi_wvalid`` in the fresh
+                                            clone of commit 96beee3
 ``holm_twe_ir.png``                         top's static drop on VDD and VSS at the power
                                             virus load, scale 0 to 3%, of release 1.2:
                                             drawn by ``make power-ir-maps`` from the
